@@ -143,7 +143,11 @@ that port's request stream. A request is one header segment followed by 0 to
 16 payload segments. A request with no payload is followed by one padding
 segment, so that every request occupies at least two segments and at most one
 request starts in each slot. Padding is not stored and not sent. A request may
-start on any segment and may straddle slots, cycles and flits. The header
+start on any segment and may straddle slots, cycles and flits. A slot is
+marked as a whole, so a request that ends in the first segment of a TL slot
+must be followed in the same slot by the header of the next request. The link
+partner therefore keeps back the credits of one request without payload (one
+header and one data credit) whenever it may have to complete a slot. The header
 segment holds the fields below. Its other bits are carried unchanged.
 
 .. list-table::
