@@ -434,6 +434,7 @@ cleared by rst_core_n.
      - 0
      - Headers whose length is above 256 or not a multiple of 16.
 
+A write of 3 to the bifurcation field leaves the field unchanged.
 CTRL.enable starts and stops the intake. While it is 0, every slot is dropped.
 When it is set, each port drops its slots up to and including its next flit
 header, the write pointers and queue order restart, and the full pools are
@@ -500,7 +501,9 @@ ready and valid outputs are 0.
 --------------
 
 rst_core_n resets the whole block, the clk_half and clk_qtr domains too, while
-the divided clocks keep running. It is asserted together with the reset of the
+the divided clocks keep running. It must be held low for at least 8 clk_core
+cycles, so that the dividers see a div_sync pulse and the clk_qtr domain sees
+the reset. It is asserted together with the reset of the
 link partner's credit state. While it is asserted the dividers take their phase
 from div_sync. After release, CTRL and the counters hold their reset values,
 each port drops slots up to and including its first flit header, and the full

@@ -1,0 +1,19 @@
+// ============================================================================
+// ing_clkgate.sv : integrated clock gate cell wrapper
+// ============================================================================
+
+module ing_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
