@@ -411,7 +411,7 @@ cleared by rst_core_n.
    * - 0x004
      - STATUS
      - RO, W1C
-     - 0x1
+     - 0x0
      - Bit 0 empty, bit 1 phase_error (write 1 to clear), bits 3:2 epoch.
    * - 0x010 + 4p
      - REQUESTS[p]
@@ -442,7 +442,8 @@ advertised. Software must reset the link partner's credit count before it sets
 the enable. The bifurcation field changes only by a write made while
 CTRL.enable is 0 and STATUS.empty is 1. Otherwise the field keeps its value.
 STATUS.empty is 1 when every stored request has been released and every
-credit has been sent.
+credit has been sent, so it reads 0 after rst_core_n until the full pools have
+been advertised.
 
 STATUS.phase_error is set when div_sync is high outside reset in a cycle that
 is not the last of the divided clocks' four-cycle phase. The dividers are not
