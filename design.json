@@ -16,34 +16,88 @@
     "rtl/ing_release.sv",
     "rtl/ing_credit.sv",
     "rtl/ing_gearbox.sv",
+    "rtl/ing_read_queue.sv",
+    "rtl/ing_read_stream.sv",
+    "rtl/ing_read_arbiter.sv",
     "rtl/ing_reader.sv",
     "rtl/ing_csr.sv",
     "rtl/kimzeyite_ing.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_half_n", "active": "low"},
-    {"port": "rst_qtr_n", "active": "low"}
+    {
+      "port": "rst_half_n",
+      "active": "low"
+    },
+    {
+      "port": "rst_qtr_n",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "kimzeyite_ing_tb",
-    "files": ["tb/kimzeyite_ing_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/kimzeyite_ing_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_x2",
+      "+test=workload_x1",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_half",
+      "+test=reset_qtr",
+      "+test=stalls",
+      "+test=held",
+      "+test=bifurcation",
+      "+test=directed",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ing_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kimzeyite_ing_func.sdc"]},
-  "goal": {"figure": "bench_rx_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kimzeyite_ing_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
