@@ -237,6 +237,7 @@ module kimzeyite_ing #(
     .half_clk        (half_clk),
     .core_rst        (core_rst),
     .half_rst        (half_rst),
+    .scan_en         (scan_en),
     .core_phase      (core_phase),
     .cfg_bifurcation (cfg_bifurcation),
     .epoch           (epoch),
