@@ -10,8 +10,8 @@ module ing_gearbox (
 
   // read data and where it goes, [stream][lane]
   input  logic [15:0][63:0]          bank_rd_data,
-  input  logic [3:0][3:0][7:0]       land_pair,
-  input  logic [3:0][3:0][3:0]       land_enable,
+  input  logic [3:0][7:0]            land_pair   [4],
+  input  logic [3:0][3:0]            land_enable [4],
 
   // beats presented by the streams
   input  logic [3:0]                 present_valid,
@@ -31,8 +31,8 @@ module ing_gearbox (
   // ---------------------------------------------------------------- lane select
   // Each lane of each stream takes the segment of one bank pair. The select
   // is a register, so the bank output goes through a single AND-OR level.
-  logic [7:0][127:0]      pair_data;
-  logic [3:0][3:0][127:0] lane_data;
+  logic [127:0] pair_data [8];
+  logic [127:0] lane_data [4][4];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -40,9 +40,11 @@ module ing_gearbox (
     end
     for (int n = 0; n < 4; n++) begin
       for (int j = 0; j < 4; j++) begin
+        logic [7:0] select;
+        select          = land_pair[n][j];
         lane_data[n][j] = '0;
         for (int p = 0; p < 8; p++) begin
-          lane_data[n][j] = lane_data[n][j] | ({128{land_pair[n][j][p]}} & pair_data[p]);
+          lane_data[n][j] = lane_data[n][j] | ({128{select[p]}} & pair_data[p]);
         end
       end
     end

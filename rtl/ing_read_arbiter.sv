@@ -6,36 +6,36 @@ module ing_read_arbiter (
   input  logic                       clk,
   input  logic                       flush,
 
-  // offers, [stream][pair]
-  input  logic [3:0][7:0][7:0]       offer_levels,
+  // offers, [stream] then [pair]
+  input  logic [7:0][7:0]            offer_levels [4],
   output logic [7:0][7:0]            pair_level,
-  output logic [3:0][7:0]            won,
-  input  logic [3:0][7:0][6:0]       offer_row,
-  input  logic [3:0][7:0][1:0]       offer_lane,
-  input  logic [3:0][7:0][1:0]       offer_beat,
-  input  logic [3:0][7:0]            offer_second,
+  output logic [7:0]                 won          [4],
+  input  logic [7:0][6:0]            offer_row    [4],
+  input  logic [7:0][1:0]            offer_lane   [4],
+  input  logic [7:0][1:0]            offer_beat   [4],
+  input  logic [7:0]                 offer_second [4],
 
   // banks
   output logic [15:0]                bank_rd_en,
   output logic [15:0][6:0]           bank_rd_row,
 
   // read data arriving, [stream][lane]
-  output logic [3:0][3:0]            land_valid,
-  output logic [3:0][3:0][1:0]       land_beat,
-  output logic [3:0][3:0][7:0]       land_pair
+  output logic [3:0]                 land_valid [4],
+  output logic [3:0][1:0]            land_beat  [4],
+  output logic [3:0][7:0]            land_pair  [4]
 );
 
   // ---------------------------------------------------------------- arbitration per pair
   // The lowest level wins. Streams at that level take turns from the pair's
   // pointer.
-  logic [7:0][1:0] pointer_q;
-  logic [7:0]      grant;
-  logic [7:0][3:0] winner;
-  logic [7:0][6:0] grant_row;
-  logic [7:0][1:0] grant_stream;
-  logic [7:0][1:0] grant_lane;
-  logic [7:0][1:0] grant_beat;
-  logic [7:0]      grant_second;
+  logic [1:0] pointer_q    [8];
+  logic [7:0] grant;
+  logic [3:0] winner       [8];
+  logic [6:0] grant_row    [8];
+  logic [1:0] grant_stream [8];
+  logic [1:0] grant_lane   [8];
+  logic [1:0] grant_beat   [8];
+  logic [7:0] grant_second;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -97,27 +97,28 @@ module ing_read_arbiter (
   // A lane lands one segment per cycle. When a lane wins with both of its
   // candidates, the second read is made but its data is dropped, and the
   // stream keeps that slot waiting.
-  logic [3:0][3:0] first_won;
-  logic [7:0]      void_read;
+  logic [3:0] first_won [4];   // [stream], lane
+  logic [7:0] void_read;
 
   always_comb begin
-    first_won = '0;
-    for (int p = 0; p < 8; p++) begin
-      for (int n = 0; n < 4; n++) begin
-        for (int j = 0; j < 4; j++) begin
-          first_won[n][j] = first_won[n][j]
-                          | (winner[p][n] & ~offer_second[n][p] & (offer_lane[n][p] == 2'(j)));
-        end
+    for (int n = 0; n < 4; n++) begin
+      first_won[n] = '0;
+      for (int p = 0; p < 8; p++) begin
+        first_won[n] = first_won[n] | ({4{winner[p][n] & ~offer_second[n][p]}} & (4'b0001 << offer_lane[n][p]));
       end
     end
     for (int p = 0; p < 8; p++) begin
-      void_read[p] = grant_second[p] & first_won[grant_stream[p]][grant_lane[p]];
+      logic [3:0] lanes;
+      lanes        = first_won[grant_stream[p]];
+      void_read[p] = grant_second[p] & lanes[grant_lane[p]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      pointer_q <= '0;
+      for (int p = 0; p < 8; p++) begin
+        pointer_q[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (grant[p]) begin
@@ -151,11 +152,11 @@ module ing_read_arbiter (
   // ---------------------------------------------------------------- read pipeline
   // Stage one is aligned with the bank read registers, and stage two with the
   // cycle in which the bank output is valid.
-  logic [7:0]      read_valid_q;
-  logic [7:0]      read_void_q;
-  logic [7:0][1:0] read_stream_q;
-  logic [7:0][1:0] read_lane_q;
-  logic [7:0][1:0] read_beat_q;
+  logic [7:0] read_valid_q;
+  logic [7:0] read_void_q;
+  logic [1:0] read_stream_q [8];
+  logic [1:0] read_lane_q   [8];
+  logic [1:0] read_beat_q   [8];
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -166,14 +167,16 @@ module ing_read_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    read_void_q   <= void_read;
-    read_stream_q <= grant_stream;
-    read_lane_q   <= grant_lane;
-    read_beat_q   <= grant_beat;
+    read_void_q <= void_read;
+    for (int p = 0; p < 8; p++) begin
+      read_stream_q[p] <= grant_stream[p];
+      read_lane_q[p]   <= grant_lane[p];
+      read_beat_q[p]   <= grant_beat[p];
+    end
   end
 
-  logic [3:0][3:0][7:0] arriving;
-  logic [3:0][3:0][1:0] arriving_beat;
+  logic [7:0] arriving      [4][4];   // [stream][lane], pair
+  logic [1:0] arriving_beat [4][4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -190,20 +193,26 @@ module ing_read_arbiter (
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      land_valid <= '0;
-      land_pair  <= '0;
+      for (int n = 0; n < 4; n++) begin
+        land_valid[n] <= '0;
+        land_pair[n]  <= '0;
+      end
     end else begin
       for (int n = 0; n < 4; n++) begin
         for (int j = 0; j < 4; j++) begin
           land_valid[n][j] <= |arriving[n][j];
+          land_pair[n][j]  <= arriving[n][j];
         end
       end
-      land_pair <= arriving;
     end
   end
 
   always_ff @(posedge clk) begin
-    land_beat <= arriving_beat;
+    for (int n = 0; n < 4; n++) begin
+      for (int j = 0; j < 4; j++) begin
+        land_beat[n][j] <= arriving_beat[n][j];
+      end
+    end
   end
 
 endmodule

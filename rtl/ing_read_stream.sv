@@ -61,10 +61,7 @@ module ing_read_stream
   localparam int         BACKLOG    = 8;      // segments laid and not read, or not yet laid
 
   // ---------------------------------------------------------------- functions
-  function automatic logic [1:0] pair_port(input logic [7:2] pair_hot, input logic [1:0] bif);
-    logic [2:1] pair;
-    pair[2] = |pair_hot[7:4];
-    pair[1] = |{pair_hot[7:6], pair_hot[3:2]};
+  function automatic logic [1:0] pair_port(input logic [2:0] pair, input logic [1:0] bif);
     case (bif)
       BIF_X4:  pair_port = 2'd0;
       BIF_X2:  pair_port = {1'b0, pair[2]};
@@ -122,9 +119,9 @@ module ing_read_stream
   logic [15:0]          slot_lap_q;
   logic [15:0][1:0]     slot_record_q;
   logic [15:0]          slot_sop_q;
-  logic [3:0][3:0]      wait_rank_q;    // [lane][rank]
-  logic [3:0][3:0][2:0] pair_rank_q;    // [rank][lane]
-  logic [3:0][3:0][6:0] row_rank_q;     // [rank][lane]
+  logic [3:0]           wait_rank_q [4];      // [lane], rank
+  logic [2:0]           pair_rank_q [4][4];   // [rank][lane]
+  logic [6:0]           row_rank_q  [4][4];   // [rank][lane]
   logic [1:0]           rank_start_q;
   logic [15:0]          issued_q;
 
@@ -199,11 +196,11 @@ module ing_read_stream
   logic                 cur_done;
   logic                 next_free;
   logic [3:0]           lay_en;
-  logic [3:0][3:0]      lay_slot;
+  logic [3:0]           lay_slot [4];
   logic [3:0]           lay_lap;
   logic [3:0][1:0]      lay_rank;
-  logic [3:0][2:0]      lay_pair;
-  logic [3:0][6:0]      lay_row;
+  logic [2:0]           lay_pair [4];
+  logic [6:0]           lay_row  [4];
   logic [3:0]           lay_sop;
   logic [3:0][1:0]      lay_record;
 
@@ -290,13 +287,14 @@ module ing_read_stream
   // ---------------------------------------------------------------- read offers
   // Each lane offers its two waiting positions nearest the output. The level
   // of a candidate is its rank, plus four for the second one.
-  logic [3:0][3:0][7:0] pair_hot;       // [rank][lane]
-  logic [3:0][3:0]      first_hot;      // [lane][rank]
-  logic [3:0][3:0]      second_hot;
-  logic [3:0][7:0]      first_pair;     // [lane], one-hot pair
-  logic [3:0][7:0]      second_pair;
-  logic [3:0][6:0]      first_row;
-  logic [3:0][6:0]      second_row;
+  logic [7:0]           pair_hot    [4][4];   // [rank][lane]
+  logic [3:0]           first_hot   [4];      // [lane], rank
+  logic [3:0]           second_hot  [4];
+  logic [7:0]           first_pair  [4];      // [lane], one-hot pair
+  logic [7:0]           second_pair [4];
+  logic [6:0]           first_row   [4];
+  logic [6:0]           second_row  [4];
+  logic [7:0]           levels      [8];      // [pair]
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -324,34 +322,41 @@ module ing_read_stream
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
+      levels[p] = '0;
       for (int r = 0; r < 4; r++) begin
-        offer_levels[p][r]     = 1'b0;
-        offer_levels[p][r + 4] = 1'b0;
         for (int j = 0; j < 4; j++) begin
-          offer_levels[p][r]     = offer_levels[p][r]     | (first_hot[j][r]  & pair_hot[r][j][p]);
-          offer_levels[p][r + 4] = offer_levels[p][r + 4] | (second_hot[j][r] & pair_hot[r][j][p]);
+          logic [7:0] hot;
+          hot          = pair_hot[r][j];
+          levels[p][r]     = levels[p][r]     | (first_hot[j][r]  & hot[p]);
+          levels[p][r + 4] = levels[p][r + 4] | (second_hot[j][r] & hot[p]);
         end
       end
     end
   end
 
+  for (genvar p = 0; p < 8; p++) begin : g_offer
+    assign offer_levels[p] = levels[p];
+  end
+
   // ---------------------------------------------------------------- slot at the winning level
   // The arbiter returns the winning level of each pair. The lowest lane with
   // a candidate at that level is this stream's slot for the pair.
-  logic [7:0][3:0]      level_lane;
+  logic [3:0]           level_lane [8];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [3:0] lane_hit;
       logic [3:0] at_rank;
+      logic [7:0] level;
+      level = pair_level[p];
       for (int j = 0; j < 4; j++) begin
-        lane_hit[j] = (first_pair[j][p]  & (|(pair_level[p][3:0] & first_hot[j])))
-                    | (second_pair[j][p] & (|(pair_level[p][7:4] & second_hot[j])));
+        lane_hit[j] = (first_pair[j][p]  & (|(level[3:0] & first_hot[j])))
+                    | (second_pair[j][p] & (|(level[7:4] & second_hot[j])));
       end
       level_lane[p]   = lane_hit & ~(lane_hit - 4'd1);
-      offer_second[p] = |pair_level[p][7:4];
+      offer_second[p] = |level[7:4];
       offer_lane[p]   = {level_lane[p][2] | level_lane[p][3], level_lane[p][1] | level_lane[p][3]};
-      at_rank         = pair_level[p][3:0] | pair_level[p][7:4];
+      at_rank         = level[3:0] | level[7:4];
       offer_beat[p]   = '0;
       offer_row[p]    = '0;
       for (int r = 0; r < 4; r++) begin
@@ -367,7 +372,7 @@ module ing_read_stream
   // the arbiter drops the data of the second read, so that slot stays
   // waiting.
   logic [3:0]           first_won;
-  logic [3:0][3:0]      won_rank;       // [lane][rank]
+  logic [3:0]           won_rank [4];   // [lane], rank
   logic [15:0]          issued;
 
   always_comb begin
@@ -382,8 +387,10 @@ module ing_read_stream
         by_first  = 1'b0;
         by_second = 1'b0;
         for (int p = 0; p < 8; p++) begin
-          by_first  = by_first  | (won[p] & level_lane[p][j] & pair_level[p][r]);
-          by_second = by_second | (won[p] & level_lane[p][j] & pair_level[p][r + 4]);
+          logic [7:0] level;
+          level     = pair_level[p];
+          by_first  = by_first  | (won[p] & level_lane[p][j] & level[r]);
+          by_second = by_second | (won[p] & level_lane[p][j] & level[r + 4]);
         end
         won_rank[j][r] = by_first | (by_second & ~first_won[j]);
       end
@@ -411,9 +418,7 @@ module ing_read_stream
       land_ok[j]   = land_valid[j] & ~((land_beat[j] == head_q[1:0])
                                        & (slot_lap_q[land_slot[j]] != head_q[2])
                                        & ~advance);
-      for (int b = 0; b < 4; b++) begin
-        land_enable[j][b] = land_ok[j] & (land_beat[j] == 2'(b));
-      end
+      land_enable[j] = {4{land_ok[j]}} & (4'b0001 << land_beat[j]);
     end
   end
 
@@ -515,14 +520,18 @@ module ing_read_stream
   // logic off the select of the rank-ordered registers. Each cycle those
   // registers take this cycle's changes and turn by one when told to.
   logic                 rank_turn_q;
-  logic [3:0][3:0]      wait_now;
-  logic [3:0][3:0][2:0] pair_now;
-  logic [3:0][3:0][6:0] row_now;
+  logic [3:0]           wait_now [4];
+  logic [2:0]           pair_now [4][4];
+  logic [6:0]           row_now  [4][4];
 
   always_comb begin
-    wait_now = wait_rank_q & ~won_rank;
-    pair_now = pair_rank_q;
-    row_now  = row_rank_q;
+    for (int j = 0; j < 4; j++) begin
+      wait_now[j] = wait_rank_q[j] & ~won_rank[j];
+      for (int r = 0; r < 4; r++) begin
+        pair_now[r][j] = pair_rank_q[r][j];
+        row_now[r][j]  = row_rank_q[r][j];
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       if (lay_en[i]) begin
         wait_now[lay_slot[i][1:0]][lay_rank[i]] = 1'b1;
@@ -539,7 +548,9 @@ module ing_read_stream
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      wait_rank_q  <= '0;
+      for (int j = 0; j < 4; j++) begin
+        wait_rank_q[j] <= '0;
+      end
       rank_start_q <= 2'd0;
       rank_turn_q  <= 1'b0;
       issued_q     <= '0;
@@ -555,8 +566,10 @@ module ing_read_stream
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      pair_rank_q[r] <= rank_turn_q ? pair_now[2'(r + 1)] : pair_now[r];
-      row_rank_q[r]  <= rank_turn_q ? row_now[2'(r + 1)]  : row_now[r];
+      for (int j = 0; j < 4; j++) begin
+        pair_rank_q[r][j] <= rank_turn_q ? pair_now[(r + 1) % 4][j] : pair_now[r][j];
+        row_rank_q[r][j]  <= rank_turn_q ? row_now[(r + 1) % 4][j]  : row_now[r][j];
+      end
     end
   end
 
@@ -672,9 +685,9 @@ module ing_read_stream
   // ---------------------------------------------------------------- loads
   // Segments still to be read, per port, for the choices of the other streams.
   logic [15:0]          waiting_slots;
-  logic [3:0][15:0]     port_slots;
+  logic [15:0]          port_slots [4];
   logic [4:0]           waiting_count;
-  logic [3:0][5:0]      load_count;
+  logic [5:0]           load_count [4];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -682,7 +695,7 @@ module ing_read_stream
         waiting_slots[4*r + j] = wait_rank_q[j][r];
         for (int p = 0; p < 4; p++) begin
           port_slots[p][4*r + j] = wait_rank_q[j][r]
-                                 & (pair_port(pair_hot[r][j][7:2], cfg_bifurcation) == 2'(p));
+                                 & (pair_port(pair_rank_q[r][j], cfg_bifurcation) == 2'(p));
         end
       end
     end

@@ -61,7 +61,7 @@ module ing_reader
   // ---------------------------------------------------------------- grant registers (clk_half)
   logic [3:0]        grant_ready_q;
   logic [3:0]        grant_valid_q;
-  logic [3:0][27:0]  grant_handle_q;
+  logic [27:0]       grant_handle_q [4];
   logic [3:0][4:0]   queue_count;
   logic [3:0]        room;
 
@@ -128,8 +128,8 @@ module ing_reader
   // A stream prefers the port whose banks the other streams load least. The
   // load counts are two cycles old, so the choices of the last two cycles are
   // counted separately and rank first.
-  logic [3:0][3:0][4:0] port_load;
-  logic [3:0][3:0][3:0] others_q;
+  logic [3:0][4:0]      port_load [4];
+  logic [3:0][3:0]      others_q  [4];
   logic [3:0]           pick_want;
   logic [3:0][1:0]      pick_port;
   logic [3:0]           pick_go;
@@ -137,12 +137,14 @@ module ing_reader
   logic [3:0][1:0]      recent_port_q;
   logic [3:0]           older_valid_q;
   logic [3:0][1:0]      older_port_q;
-  logic [3:0][3:0][6:0] port_key;
+  logic [3:0][6:0]      port_key  [4];
   logic [1:0]           turn_q;
 
   always_ff @(posedge core_clk) begin
     if (flush) begin
-      others_q <= '0;
+      for (int n = 0; n < 4; n++) begin
+        others_q[n] <= '0;
+      end
     end else begin
       for (int n = 0; n < 4; n++) begin
         for (int p = 0; p < 4; p++) begin
@@ -215,17 +217,17 @@ module ing_reader
   end
 
   // ---------------------------------------------------------------- streams
-  logic [3:0][7:0][7:0]  offer_levels;
+  logic [7:0][7:0]       offer_levels [4];
   logic [7:0][7:0]       pair_level;
-  logic [3:0][7:0][6:0]  offer_row;
-  logic [3:0][7:0][1:0]  offer_lane;
-  logic [3:0][7:0][1:0]  offer_beat;
-  logic [3:0][7:0]       offer_second;
-  logic [3:0][7:0]       won;
-  logic [3:0][3:0]       land_valid;
-  logic [3:0][3:0][1:0]  land_beat;
-  logic [3:0][3:0][7:0]  land_pair;
-  logic [3:0][3:0][3:0]  land_enable;
+  logic [7:0][6:0]       offer_row    [4];
+  logic [7:0][1:0]       offer_lane   [4];
+  logic [7:0][1:0]       offer_beat   [4];
+  logic [7:0]            offer_second [4];
+  logic [7:0]            won          [4];
+  logic [3:0]            land_valid   [4];
+  logic [3:0][1:0]       land_beat    [4];
+  logic [3:0][7:0]       land_pair    [4];
+  logic [3:0][3:0]       land_enable  [4];
   logic [3:0]            taken;
   logic [3:0]            present_valid;
   logic [3:0][1:0]       present_beat;
