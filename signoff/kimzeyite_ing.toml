@@ -28,3 +28,29 @@ sdc  = ["constraints/kimzeyite_ing_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kimzeyite_ing_shift.sdc"]
+
+# ---------------------------------------------------------------- reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous block reset, asserted and released through ing_sync u_clocks.u_core_sync on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_half_n"]
+modes  = ["func"]
+reason = "asynchronous reset of the clk_half domain, asserted and released through ing_sync u_clocks.u_half_sync on clk_half"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_qtr_n"]
+modes  = ["func"]
+reason = "asynchronous reset of the clk_qtr domain, asserted and released through ing_sync u_clocks.u_qtr_sync on clk_qtr"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and the sixteen chains are stitched after global placement; with scan_en at 0 every scan flip-flop takes its D input"

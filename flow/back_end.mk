@@ -1,0 +1,117 @@
+# ============================================================================
+# back_end.mk : scan stitching, clock trees, routing, GDS and checks
+# ============================================================================
+# Included by the root Makefile after its own stages. The variables below
+# take the root Makefile's values when it sets them.
+
+BUILD            ?= build/kimzeyite_ing
+RESULTS          ?= $(BUILD)/results
+REPORTS          ?= $(BUILD)/reports
+LOGS             ?= $(BUILD)/logs
+STAMPS           ?= $(BUILD)/stamps
+FUNC_SDC         ?= constraints/kimzeyite_ing_func.sdc
+CONFIG           ?= signoff/kimzeyite_ing.toml
+TIME             ?= /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
+
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+
+# Thread counts are pinned: four for every stage, eight for detailed
+# routing, which route.tcl sets itself.
+BACK_END_OPENROAD := openroad -no_init -exit -threads 4
+
+.PHONY: scan-stitch cts route finish clock-report clock-report-cts slvt-share utilization signoff FORCE
+
+# ---------------------------------------------------------------- content stamps
+# As in the root Makefile: a stamp holds the checksums of a stage's inputs
+# and changes only when their content does.
+ifndef stamp
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+endif
+
+# $(1) result, $(2) script, $(3) inputs, $(4) environment of the run
+define back_end_stage
+$(eval $(call stamp,$(1),$(2) flow/common.tcl $(3),$(4)))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1)"
+	@$(4) $(TIME) $(BACK_END_OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@tail -1 $(LOGS)/$(1).log
+endef
+
+# ---------------------------------------------------------------- scan chains
+# Stitched after global placement; repair and detailed placement follow.
+$(eval $(call back_end_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(RESULTS)/3_1_global_place.odb))
+
+scan-stitch: $(RESULTS)/3_2_scan_stitch.odb
+
+# ---------------------------------------------------------------- clock trees
+# One session builds the trees with both corners loaded, then setup and hold
+# are repaired at SS and hold at FF, one corner per session.
+$(eval $(call back_end_stage,4_1_cts,flow/cts.tcl,$(RESULTS)/3_3_detail_place.odb $(FUNC_SDC)))
+$(eval $(call back_end_stage,4_2_cts,flow/cts.tcl,$(RESULTS)/4_1_cts.odb $(FUNC_SDC),REPAIR_CORNER=slow))
+$(eval $(call back_end_stage,4_cts,flow/cts.tcl,$(RESULTS)/4_2_cts.odb $(FUNC_SDC),REPAIR_CORNER=fast))
+
+cts: $(RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------- routing
+$(eval $(call back_end_stage,5_route,flow/route.tcl,$(RESULTS)/4_cts.odb $(FUNC_SDC)))
+
+route: $(RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------- final views
+# One session writes the database, DEF, netlist, GDS and picture.
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_route.odb))
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+
+finish: $(RESULTS)/6_final.odb
+
+# ---------------------------------------------------------------- clock report
+# One session per corner, SS then FF, on extracted parasitics. A missed
+# target fails the run after both corners are reported.
+$(eval $(call stamp,clock_report,flow/clock_report.tcl flow/common.tcl $(RESULTS)/6_final.odb $(FUNC_SDC)))
+
+$(REPORTS)/clock_fast.rpt: $(STAMPS)/clock_report.sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner $(TIME) $(BACK_END_OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/clock_$$corner.rpt; \
+	done; exit $$status
+
+clock-report: $(REPORTS)/clock_fast.rpt
+
+# The same measurements on the clock tree stage's database.
+clock-report-cts: $(RESULTS)/4_cts.odb
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_STEM=clock_cts_$$corner \
+	    $(BACK_END_OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_cts_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/clock_cts_$$corner.rpt; \
+	done; exit $$status
+
+# ---------------------------------------------------------------- own checks
+slvt-share: $(RESULTS)/6_final.v
+	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
+
+utilization: $(RESULTS)/6_final.odb
+	LAYOUT_ODB=$(RESULTS)/6_final.odb $(BACK_END_OPENROAD) scripts/utilization.tcl
+
+# ---------------------------------------------------------------- sign-off
+# The whole chain, the sign-off command and the project's own scripts. Every
+# check runs even after another has failed, and the target fails if any did.
+signoff: $(RESULTS)/6_final.odb
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory slvt-share || status=1; \
+	$(MAKE) --no-print-directory utilization || status=1; \
+	PLACED_ODB=$(RESULTS)/3_3_detail_place.odb $(BACK_END_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	scripts/divider_phase.sh || status=1; \
+	scripts/xprop.sh || status=1; \
+	exit $$status

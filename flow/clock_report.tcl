@@ -1,0 +1,295 @@
+# ============================================================================
+# clock_report.tcl : insertion delay, skew and crossing skew per corner
+# ============================================================================
+
+source flow/common.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1140
+suppress_message STA 1111
+suppress_message ORD 2056
+
+set corner   $::env(CORNER)
+set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$results_dir/6_final.odb"}]
+set stem     [expr {[info exists ::env(CLOCK_STEM)] ? $::env(CLOCK_STEM) : "clock_$corner"}]
+
+# ---------------------------------------------------------------- targets
+# Insertion is judged on the latest register of each clock, skew on the
+# spread of a clock's registers and on every crossing register pair.
+set insertion_limit [dict create clk_core 350.0 clk_half 420.0 clk_qtr 420.0]
+set skew_limit      80.0
+
+# ---------------------------------------------------------------- design
+# One corner per session, as sign-off times it: with two corners loaded a
+# divided clock's latency mixes them.
+define_corners $corner
+set library_corner [dict get {slow SS fast FF} $corner]
+foreach vt {LVT SLVT RVT} {
+  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${library_corner}_nldm_2\[12\]*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+read_db $database
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+
+# Routed nets are extracted, placed ones estimated.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+# The extracted values reach the timer through a SPEF file, which is kept
+# beside the database.
+if {$routed} {
+  set spef $results_dir/[file rootname [file tail $database]].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+sta::worst_slack_cmd max
+
+# ---------------------------------------------------------------- register arrivals
+# The arrival of each register's rising clock edge, midway between early and
+# late. The dividers are clocked at the root and are no sinks of the trees.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set dividers {}
+foreach name {u_clocks.u_half_buf.u_cell u_clocks.u_qtr_buf.u_cell} {
+  set net [[[$block findInst $name] findITerm A] getNet]
+  while 1 {
+    set inst [[driver_of $net] getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} break
+    set net [[$inst getFirstInput] getNet]
+  }
+  lappend dividers [$inst getName]
+}
+
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        dict lappend times $clock [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  dict map {clock values} $times {expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}}
+}
+
+set clocks [dict keys $insertion_limit]
+foreach clock $clocks {
+  set arrivals($clock) {}
+}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [$pin instance]
+  set name [[sta::sta_to_db_inst $inst] getName]
+  if {![string match SDFH* [[$inst cell] name]] || $name in $dividers} continue
+  dict for {clock time} [clock_arrival $pin] {
+    if {$clock ni $clocks} continue
+    set register_clock($name) $clock
+    set register_arrival($name) $time
+    lappend arrivals($clock) $time
+  }
+}
+
+# ---------------------------------------------------------------- crossing pairs
+# Launching registers are found behind each register's data input through
+# combinational cells. Cones are shared between nets, so each is traced once.
+proc launch_registers {net} {
+  if {[info exists ::cone($net)]} {
+    return $::cone($net)
+  }
+  set ::cone($net) {}
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    set found [list [$inst getName]]
+  } elseif {[$master isBlock] || [string match TIE* [$master getName]] || [string match ICG* [$master getName]]} {
+    set found {}
+  } else {
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend found {*}[launch_registers [$iterm getNet]]
+      }
+    }
+    set found [lsort -unique $found]
+  }
+  set ::cone($net) $found
+  return $found
+}
+
+set pairs {}
+foreach capture [array names register_clock] {
+  set net [[[$block findInst $capture] findITerm D] getNet]
+  foreach launch [launch_registers $net] {
+    if {![info exists register_clock($launch)]} continue
+    if {$register_clock($launch) eq $register_clock($capture)} continue
+    lappend pairs [list $launch $capture $register_clock($launch) $register_clock($capture) \
+      [expr {$register_arrival($capture) - $register_arrival($launch)}]]
+  }
+}
+set pairs [lmap entry [lsort -real -decreasing -index 0 [lmap pair $pairs {
+  list [expr {abs([lindex $pair 4])}] $pair
+}]] {lindex $entry 1}]
+
+# ---------------------------------------------------------------- verdicts
+set failures {}
+
+proc statistics {values} {
+  list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]
+}
+
+foreach clock $clocks {
+  if {![llength $arrivals($clock)]} {
+    lappend failures "$clock reaches no register"
+    continue
+  }
+  lassign [statistics $arrivals($clock)] low mean high
+  if {$high > [dict get $insertion_limit $clock]} {
+    lappend failures [format "%s insertion %.1f ps above %.0f ps" $clock $high [dict get $insertion_limit $clock]]
+  }
+  if {$high - $low > $skew_limit} {
+    lappend failures [format "%s skew %.1f ps above %.0f ps" $clock [expr {$high - $low}] $skew_limit]
+  }
+}
+
+set pair_groups {}
+foreach pair $pairs {
+  lassign $pair launch capture launch_clock capture_clock difference
+  dict lappend pair_groups "$launch_clock $capture_clock" $difference
+}
+set crossing_misses 0
+foreach pair $pairs {
+  if {abs([lindex $pair 4]) > $skew_limit} {
+    incr crossing_misses
+  }
+}
+if {$crossing_misses} {
+  lappend failures "$crossing_misses crossing register pairs with more than [format %.0f $skew_limit] ps of skew"
+}
+
+# ---------------------------------------------------------------- reports
+set csv [open $reports_dir/${stem}_crossings.csv w]
+puts $csv "launch,capture,launch_clock,capture_clock,launch_arrival_ps,capture_arrival_ps,difference_ps"
+foreach pair $pairs {
+  lassign $pair launch capture launch_clock capture_clock difference
+  puts $csv [format "%s,%s,%s,%s,%.1f,%.1f,%.1f" [string map {\\ ""} $launch] [string map {\\ ""} $capture] \
+    $launch_clock $capture_clock $register_arrival($launch) $register_arrival($capture) $difference]
+}
+close $csv
+
+set rst [open $reports_dir/${stem}_crossings.rst w]
+puts $rst "Crossing skew at $corner"
+puts $rst [string repeat = [string length "Crossing skew at $corner"]]
+puts $rst ""
+puts $rst "Clock arrivals are $parasitics and midway between early and late. The"
+puts $rst "difference is the capture register's arrival minus the launch register's."
+puts $rst "Every pair is listed in ${stem}_crossings.csv, and the pairs per clock"
+puts $rst "pair are summarized below."
+puts $rst ""
+puts $rst ".. list-table::"
+puts $rst "   :header-rows: 1"
+puts $rst ""
+puts $rst "   * - Launch clock"
+puts $rst "     - Capture clock"
+puts $rst "     - Pairs"
+puts $rst "     - Least difference (ps)"
+puts $rst "     - Greatest difference (ps)"
+dict for {clocks_pair differences} $pair_groups {
+  lassign $clocks_pair launch_clock capture_clock
+  lassign [statistics $differences] low mean high
+  puts $rst "   * - $launch_clock"
+  puts $rst "     - $capture_clock"
+  puts $rst "     - [llength $differences]"
+  puts $rst "     - [format %.1f $low]"
+  puts $rst "     - [format %.1f $high]"
+}
+puts $rst ""
+puts $rst "The twenty pairs with the largest skew are listed below."
+puts $rst ""
+puts $rst ".. list-table::"
+puts $rst "   :header-rows: 1"
+puts $rst ""
+puts $rst "   * - Launch register"
+puts $rst "     - Capture register"
+puts $rst "     - Launch clock"
+puts $rst "     - Capture clock"
+puts $rst "     - Difference (ps)"
+foreach pair [lrange $pairs 0 19] {
+  lassign $pair launch capture launch_clock capture_clock difference
+  puts $rst "   * - [string map {\\ "" $ "\\$"} $launch]"
+  puts $rst "     - [string map {\\ "" $ "\\$"} $capture]"
+  puts $rst "     - $launch_clock"
+  puts $rst "     - $capture_clock"
+  puts $rst "     - [format %.1f $difference]"
+}
+close $rst
+
+set report [open $reports_dir/$stem.rpt w]
+puts $report "Clocks of kimzeyite_ing at $corner, func mode, [file tail $database], parasitics $parasitics"
+puts $report "\nInsertion delay from the clk_core pin (ps)"
+puts $report [format "  %-9s %9s %8s %8s %8s %8s %8s" clock registers min mean max skew limit]
+foreach clock $clocks {
+  if {![llength $arrivals($clock)]} continue
+  lassign [statistics $arrivals($clock)] low mean high
+  puts $report [format "  %-9s %9d %8.1f %8.1f %8.1f %8.1f %8.0f" $clock [llength $arrivals($clock)] \
+    $low $mean $high [expr {$high - $low}] [dict get $insertion_limit $clock]]
+}
+puts $report "\nCrossing register pairs (capture minus launch arrival, ps)"
+puts $report [format "  %-9s %-9s %7s %8s %8s" launch capture pairs least greatest]
+dict for {clocks_pair differences} $pair_groups {
+  lassign [statistics $differences] low mean high
+  puts $report [format "  %-9s %-9s %7d %8.1f %8.1f" {*}$clocks_pair [llength $differences] $low $high]
+}
+puts $report "\nSlack (ps)"
+foreach {side check} {max setup min hold} {
+  puts $report [format "  %-5s worst %8.1f  total %10.1f" $check \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+puts $report ""
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts $report "FAIL $failure"
+  }
+} else {
+  puts $report "PASS every clock target at $corner"
+}
+close $report
+
+set stream [open $reports_dir/$stem.rpt]
+puts [read $stream]
+close $stream
+if {[llength $failures]} {
+  exit 1
+}

@@ -1,0 +1,678 @@
+# ============================================================================
+# cts.tcl : clock trees, early macro clocks and post-tree repair
+# ============================================================================
+
+source flow/common.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1140
+suppress_message STA 1111
+suppress_message ORD 2056
+
+# ---------------------------------------------------------------- passes
+# The trees are built with both corners loaded, and repaired afterwards in
+# one session per corner (REPAIR_CORNER slow, then fast). With two corners
+# in one session OpenSTA gives a divided clock the other corner's latency up
+# to its definition cell, about 60 ps too late at FF, and hold repair would
+# pad every path into clk_half and clk_qtr.
+set repair_corner [expr {[info exists ::env(REPAIR_CORNER)] ? $::env(REPAIR_CORNER) : ""}]
+set pass_corners  [dict get {"" {slow SS fast FF} slow {slow SS} fast {fast FF}} $repair_corner]
+set pass_input    [dict get {"" 3_3_detail_place slow 4_1_cts fast 4_2_cts} $repair_corner]
+
+# ---------------------------------------------------------------- corners
+# The macros have a typical view only, which serves both corners.
+define_corners {*}[dict keys $pass_corners]
+dict for {corner library_corner} $pass_corners {
+  foreach vt {LVT SLVT RVT} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${library_corner}_nldm_2\[12\]*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+}
+
+read_db $results_dir/$pass_input.odb
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The platform's clock wire estimate is 51 ohm/um. Trees are routed on M5
+# and above, at 19 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# ---------------------------------------------------------------- repair passes
+# Port budgets follow the tree, so the constraints are read with the tree
+# built. Setup is repaired at SS, hold at both corners with a margin.
+if {$repair_corner ne ""} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $func_sdc
+  estimate_parasitics -placement
+
+  # A repair that runs out of buffers or area stops with an error. The pass
+  # then goes on, and its report shows what is left.
+  set before [llength [$block getInsts]]
+  if {$repair_corner eq "slow"} {
+    repair_design
+    set checks {-setup -hold -setup_margin 0}
+  } else {
+    set checks {-hold}
+  }
+  if {[catch {repair_timing {*}$checks -hold_margin 5 -max_utilization 75} message]} {
+    puts "repair stopped: $message"
+  }
+  set added [expr {[llength [$block getInsts]] - $before}]
+
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  set scene  [sta::find_scene $repair_corner]
+  set report [open $reports_dir/4_cts_$repair_corner.rpt w]
+  puts $report "Repair at $repair_corner, placement parasitics"
+  puts $report [format "  cells added          %8d" $added]
+  foreach {side check} {max setup min hold} {
+    puts $report [format "  %-5s worst %8.1f ps  total %10.1f ps" $check \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  close $report
+
+  write_db $results_dir/[dict get {slow 4_2_cts fast 4_cts} $repair_corner].odb
+  exit
+}
+
+# ---------------------------------------------------------------- constraints
+read_constraints $func_sdc
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The scan chains must be stitched by now: every scan output is driven,
+# through buffers, by a scan flop.
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set driver [driver_of [$port getNet]]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] getFirstInput] getNet]]
+  }
+  if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    error "[$port getName] is not stitched to a scan chain"
+  }
+}
+
+# ---------------------------------------------------------------- root group
+# The core multiplexer sits on the clk_core pin, with the dividers, the
+# definition buffers and the divided multiplexers beside it in the rows above.
+set pin_box  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_box [$block getCoreArea]
+set site     [[lindex [$block getRows] 0] getSite]
+set row_y    [$core_box yMin]
+
+# The divider register of a definition buffer, found through inverters.
+proc divider_of {clock_buffer} {
+  set net [[$clock_buffer findITerm A] getNet]
+  while 1 {
+    set inst [[driver_of $net] getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![string match INV* [[$inst getMaster] getName]]} {
+      error "[$clock_buffer getName] is not driven by a divider register"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set root_mux(clk_core) [$block findInst u_clocks.u_core_mux.u_cell]
+set root_mux(clk_half) [$block findInst u_clocks.u_half_mux.u_cell]
+set root_mux(clk_qtr)  [$block findInst u_clocks.u_qtr_mux.u_cell]
+set definition(clk_half) [$block findInst u_clocks.u_half_buf.u_cell]
+set definition(clk_qtr)  [$block findInst u_clocks.u_qtr_buf.u_cell]
+set divider(clk_half) [divider_of $definition(clk_half)]
+set divider(clk_qtr)  [divider_of $definition(clk_qtr)]
+
+# The divider's clock-to-output delay is part of every divided clock, so the
+# divider registers and their inverters are the fastest SLVT sizes.
+foreach domain {clk_half clk_qtr} {
+  $divider($domain) swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+  set inverter [[driver_of [[$definition($domain) findITerm A] getNet]] getInst]
+  if {[string match INV* [[$inverter getMaster] getName]]} {
+    $inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+  }
+}
+
+# Rows from the south edge, and x offsets from the pin in sites.
+set root_places [list \
+  $root_mux(clk_core)   0   0 \
+  $divider(clk_half)    1 -24 \
+  $divider(clk_qtr)     1   4 \
+  $definition(clk_half) 2 -10 \
+  $definition(clk_qtr)  2   4 \
+  $root_mux(clk_half)   3 -12 \
+  $root_mux(clk_qtr)    3   4]
+foreach {inst row offset} $root_places {
+  set x [expr {$root_x + $offset * [$site getWidth]}]
+  set x [expr {[$core_box xMin] + ($x - [$core_box xMin]) / [$site getWidth] * [$site getWidth]}]
+  $inst setLocation $x [expr {$row_y + $row * [$site getHeight]}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# The tree builder moves an unfixed root driver to the middle of its sinks.
+foreach {inst row offset} $root_places {
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- sinks kept off the tree
+# The divider registers must be clocked straight from the core multiplexer,
+# not at the leaves, or both divided clocks start a whole tree late. The
+# macro clock gates are hung on the trees later, ahead of their registers.
+set held {}
+foreach domain {clk_half clk_qtr} {
+  lappend held [list $divider($domain) clk_core]
+}
+
+proc macro_of {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each macro clock pin is 25 fF, which an ICGx1 drives in about 200 ps at SS.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [macro_of $inst] ne "NULL"} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    lappend held [list $inst ""]
+  }
+}
+
+proc root_domain {net} {
+  while 1 {
+    set inst [[driver_of $net] getInst]
+    foreach domain {clk_core clk_half clk_qtr} {
+      if {$inst eq $::root_mux($domain)} {
+        return $domain
+      }
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
+}
+
+set held [lmap entry $held {
+  lassign $entry inst domain
+  set clock_pin [$inst findITerm CLK]
+  if {$domain eq ""} {
+    set domain [root_domain [$clock_pin getNet]]
+  }
+  $clock_pin disconnect
+  list $inst $domain
+}]
+
+# ---------------------------------------------------------------- macro trees
+# The macro clock gates of each domain get a tree of their own, hung on the
+# multiplexer beside the register tree, so that no gate loads a register
+# branch. The tree builder runs only once in a session, so each macro tree
+# is built under a clock of its own on its root buffer, which is joined to
+# the multiplexer afterwards. Its trunk is set further down.
+set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set macro_clocks  {}
+foreach domain {clk_core clk_half clk_qtr} {
+  set macro_gates($domain) [lmap entry $held {
+    lassign $entry inst gate_domain
+    if {$gate_domain ne $domain || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set inst
+  }]
+  if {![llength $macro_gates($domain)]} continue
+  set macro_root($domain) [odb::dbInst_create $block $buffer_master macro_clock_root_$domain]
+  set location [$root_mux($domain) getLocation]
+  $macro_root($domain) setLocation [lindex $location 0] [expr {[lindex $location 1] + 4 * [$site getHeight]}]
+  $macro_root($domain) setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$domain]
+  [$macro_root($domain) findITerm Y] connect $net
+  foreach gate $macro_gates($domain) {
+    [$gate findITerm CLK] connect $net
+  }
+  create_clock -name macro_clock_$domain -period 1000 [get_pins macro_clock_root_$domain/Y]
+  lappend macro_clocks macro_clock_$domain
+}
+
+detailed_placement
+foreach domain [array names macro_root] {
+  $macro_root($domain) setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- trees
+clock_tree_synthesis \
+  -root_buf        BUFx16f_ASAP7_75t_L \
+  -buf_list        BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size         30 \
+  -sink_clustering_max_diameter 80 \
+  -apply_ndr       none \
+  -repair_clock_nets
+
+foreach domain {clk_core clk_half clk_qtr} {
+  set root_net($domain) [[$root_mux($domain) findITerm Y] getNet]
+}
+foreach domain {clk_half clk_qtr} {
+  [$divider($domain) findITerm CLK] connect $root_net(clk_core)
+}
+foreach clock $macro_clocks {
+  delete_clock [get_clocks $clock]
+}
+foreach domain [array names macro_root] {
+  [$macro_root($domain) findITerm A] connect $root_net($domain)
+}
+
+# ---------------------------------------------------------------- fast tree flavour
+# Every clk_half register sits behind the divider path, about 140 ps at SS,
+# and clk_half has to arrive within 80 ps of clk_core at the crossings. The
+# macro trees have to run ahead of the register trees. Both are therefore
+# built from the SLVT twins of the tree buffers, about a tenth faster.
+set queue [list $root_net(clk_half)]
+foreach domain [array names macro_root] {
+  $macro_root($domain) swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+  lappend queue [[$macro_root($domain) findITerm Y] getNet]
+}
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L" ||
+        [string match macro_clock_root_* [$inst getName]]} continue
+    $inst swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+    set output [[$inst getFirstOutput] getNet]
+    if {$output ne "NULL"} {
+      lappend queue $output
+    }
+  }
+}
+
+# ---------------------------------------------------------------- root drivers
+# The tree builder puts each root buffer in the middle of its sinks, about
+# 90 um from the multiplexer. A strong buffer beside the multiplexer drives
+# that wire.
+proc tree_root_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+        ![string match macro_clock_root_* [$inst getName]]} {
+      return $iterm
+    }
+  }
+  error "no tree root buffer on [$net getName]"
+}
+
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc beside_root {domain} {
+  set location [$::root_mux($domain) getLocation]
+  list [microns [lindex $location 0]] [microns [expr {[lindex $location 1] + [$::site getHeight]}]]
+}
+
+foreach {domain cell} {clk_core BUFx16f_ASAP7_75t_L clk_half BUFx16f_ASAP7_75t_SL clk_qtr BUFx16f_ASAP7_75t_L} {
+  set root_driver($domain) [insert_buffer -buffer_cell $cell \
+    -buffer_name clock_drive_$domain -load_pins [pin_of [tree_root_load $root_net($domain)]] \
+    -location [beside_root $domain]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- arrivals
+# With two corners in one session, OpenSTA mixes the corners in a divided
+# clock's latency up to its divider: the slow corner's early latency and the
+# fast corner's late latency are wrong. Balancing therefore reads the late
+# arrival at SS and the early arrival at FF.
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach {side corner} {max slow min fast} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ (\\S+) \\^ \\(clock prop\\)" [$path tag] -> clock]} {
+        dict set found $clock $corner [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc domain_arrivals {} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [$pin instance]
+    if {![string match SDFH* [[$inst cell] name]]} continue
+    if {[[sta::sta_to_db_inst $inst] getName] in $::divider_names} continue
+    dict for {clock corners} [clock_arrivals $pin] {
+      dict for {corner time} $corners {
+        dict lappend result $clock,$corner $time
+      }
+    }
+  }
+  return $result
+}
+
+proc domain_means {} {
+  dict map {key values} [domain_arrivals] {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }
+}
+
+set divider_names [lmap domain {clk_half clk_qtr} {$divider($domain) getName}]
+
+# ---------------------------------------------------------------- trunk delays
+# Every divided clock carries the divider register and two RVT cells, which
+# do not scale like the LVT tree between SS and FF. A trunk ahead of a tree
+# therefore grows one buffer at a time, an LVT or an RVT one, whichever
+# leaves the smaller error at both corners. FF errors count double, as FF
+# delays are about half as long.
+set core_limit    350.0
+set trunk_cells   {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set unit_delay(BUFx4_ASAP7_75t_L) {22 13}
+set unit_delay(BUFx4_ASAP7_75t_R) {26 13}
+set trunk_log     {}
+
+# Grows a trunk ahead of load_pin until the quantity that measure returns
+# ({slow ps fast ps}) reaches the targets, and never beyond ceiling at SS.
+proc grow_trunk {name load_pin measure target_slow target_fast {ceiling 1e9}} {
+  global unit_delay trunk_cells trunk_log
+  set now [{*}$measure]
+  set index 0
+  while 1 {
+    set need_slow [expr {$target_slow - [dict get $now slow]}]
+    set need_fast [expr {$target_fast - [dict get $now fast]}]
+    set best ""
+    set best_error [expr {max(abs($need_slow), 2 * abs($need_fast))}]
+    foreach cell $trunk_cells {
+      lassign $unit_delay($cell) slow fast
+      if {[dict get $now slow] + $slow > $ceiling} continue
+      set error [expr {max(abs($need_slow - $slow), 2 * abs($need_fast - $fast))}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      return
+    }
+    set location [$::root_mux(clk_core) getLocation]
+    insert_buffer -buffer_cell $best -buffer_name clock_trunk_${name}_$index -load_pins [get_pins $load_pin] \
+      -location [list [microns [lindex $location 0]] [microns [expr {[lindex $location 1] + [$::site getHeight]}]]]
+    set before $now
+    set now [{*}$measure]
+    set unit_delay($best) [list [expr {[dict get $now slow] - [dict get $before slow]}] \
+      [expr {[dict get $now fast] - [dict get $before fast]}]]
+    lappend trunk_log [list $name $best {*}$unit_delay($best)]
+    puts [format "trunk %-14s %-20s %6.1f %6.1f ps" $name $best {*}$unit_delay($best)]
+    incr index
+  }
+}
+
+proc register_mean {domain} {
+  set means [domain_means]
+  dict create slow [dict get $means $domain,slow] fast [dict get $means $domain,fast]
+}
+
+# The core tree is delayed to the latest divided tree, as far as its 350 ps
+# insertion limit allows, and divided trees still early are then delayed to
+# the core. Where the limits cannot both hold, the core trunk splits the miss
+# evenly between core insertion and crossing skew. The limits hold for
+# midway arrivals. Those are right for clk_core at SS here, and the late
+# arrivals that balancing reads grow by about 5% more than them.
+proc core_midway {} {
+  set values {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [$pin instance]
+    if {![string match SDFH* [[$inst cell] name]] || [[sta::sta_to_db_inst $inst] getName] in $::divider_names} continue
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+          lappend times [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times] == 2} {
+      lappend values [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    }
+  }
+  return $values
+}
+
+set arrivals    [domain_arrivals]
+set means       [domain_means]
+set midway      [core_midway]
+set skew_late   [expr {1.05 * 80.0}]
+set core_above  [expr {[tcl::mathfunc::max {*}[dict get $arrivals clk_core,slow]] - [dict get $means clk_core,slow]}]
+set core_below  [expr {[dict get $means clk_core,slow] - [tcl::mathfunc::min {*}[dict get $arrivals clk_core,slow]]}]
+set core_late   [expr {[dict get $means clk_core,slow] + $core_above + 1.05 * ($core_limit - [tcl::mathfunc::max {*}$midway])}]
+
+set latest clk_half
+if {[dict get $means clk_qtr,slow] > [dict get $means clk_half,slow]} {
+  set latest clk_qtr
+}
+set divided_max [tcl::mathfunc::max {*}[dict get $arrivals $latest,slow]]
+set balanced    [dict get $means $latest,slow]
+set capped      [expr {$core_late - $core_above}]
+set even        [expr {($divided_max + $core_below - $skew_late + $core_late - $core_above) / 2}]
+if {$capped >= $balanced} {
+  set core_slow $balanced
+} elseif {$divided_max - ($capped - $core_below) <= $skew_late} {
+  set core_slow $capped
+} else {
+  set core_slow [expr {min($balanced, $even)}]
+}
+puts [format "core target %.1f ps: balanced %.1f, capped %.1f, even %.1f, now %.1f" \
+  $core_slow $balanced $capped $even [dict get $means clk_core,slow]]
+set short     [expr {[dict get $means $latest,slow] - $core_slow}]
+set core_fast [expr {[dict get $means $latest,fast] - $short * [dict get $means clk_core,fast] / [dict get $means clk_core,slow]}]
+if {$core_slow > [dict get $means clk_core,slow]} {
+  grow_trunk clk_core [sta::get_full_name $root_driver(clk_core)]/A {register_mean clk_core} $core_slow $core_fast \
+    [expr {max($capped, $core_slow)}]
+}
+set means [domain_means]
+foreach domain {clk_half clk_qtr} {
+  if {[dict get $means $domain,slow] < [dict get $means clk_core,slow]} {
+    grow_trunk $domain [sta::get_full_name $root_driver($domain)]/A [list register_mean $domain] \
+      [dict get $means clk_core,slow] [dict get $means clk_core,fast]
+  }
+}
+
+# ---------------------------------------------------------------- macro clocks
+# The macros need 50 ps of hold on every input at every corner. Their clock
+# pins arrive ahead of the registers that talk to them, which meets that
+# without hold buffers. A lead of 60 ps at SS shrinks to about 30 ps at FF,
+# too little against 50 ps of hold and 10 ps of uncertainty, so the lead is
+# set at FF to 45 ps, which is about 85 ps at SS. The trunk of each macro
+# tree is set from the mean over the domain's macros.
+set macro_lead_fast 45.0
+
+# Registers behind the given pins through combinational cells (fan-in), or
+# ahead of them (fan-out).
+proc registers_near {iterms direction {depth 6}} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$direction eq "in"} {
+      set next [driver_of $net]
+      if {$next eq "NULL"} continue
+      set next [list $next]
+    } else {
+      set next [lmap load [$net getITerms] {if {![$load isInputSignal]} continue; set load}]
+    }
+    foreach other $next {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        lappend found $inst
+      } elseif {![$master isBlock] && ![string match TIE* [$master getName]]} {
+        set pins [lmap pin [$inst getITerms] {
+          if {[$pin getSigType] ne "SIGNAL"} continue
+          if {$direction eq "in" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+          set pin
+        }]
+        lappend found {*}[registers_near $pins $direction [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# The macro pins of one port share the letter of its clock pin (wclk, rclk).
+proc interface_registers {gate} {
+  set macro      [macro_of $gate]
+  set clock_pin  [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $macro} continue; set iterm}] 0] getMTerm]
+  set port       [string index [$clock_pin getName] 0]
+  set inputs     [list [$gate findITerm ENA]]
+  set outputs    {}
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string index $name 0] ne $port || $name eq [$clock_pin getName]} continue
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  lsort -unique [concat [registers_near $inputs in] [registers_near $outputs out]]
+}
+
+proc macro_pin_of {gate} {
+  set macro [macro_of $gate]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $macro} {
+      return [$macro getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+
+proc pin_arrival {pin_name} {
+  dict get [lindex [dict values [clock_arrivals [get_pins $pin_name]]] 0]
+}
+
+proc macro_mean {domain} {
+  sta::worst_slack_cmd max
+  set sums {slow 0.0 fast 0.0}
+  foreach gate $::macro_gates($domain) {
+    dict for {corner time} [pin_arrival [macro_pin_of $gate]] {
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  dict map {corner sum} $sums {expr {$sum / [llength $::macro_gates($domain)]}}
+}
+
+sta::worst_slack_cmd max
+set tap_log {}
+foreach domain {clk_core clk_half} {
+  if {![llength $macro_gates($domain)]} continue
+  set reference {slow 0.0 fast 0.0}
+  foreach gate $macro_gates($domain) {
+    set registers [interface_registers $gate]
+    if {![llength $registers]} {
+      error "clock gate [$gate getName] has no interface registers"
+    }
+    foreach corner {slow fast} {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [dict get [pin_arrival [$register getName]/CLK] $corner]}]
+      }
+      set gate_reference($gate,$corner) [expr {$sum / [llength $registers]}]
+      dict set reference $corner [expr {[dict get $reference $corner] + $gate_reference($gate,$corner) / [llength $macro_gates($domain)]}]
+    }
+  }
+  set lead_slow [expr {$macro_lead_fast * [dict get $reference slow] / [dict get $reference fast]}]
+  grow_trunk macro_$domain [$macro_root($domain) getName]/A [list macro_mean $domain] \
+    [expr {[dict get $reference slow] - $lead_slow}] [expr {[dict get $reference fast] - $macro_lead_fast}]
+
+  sta::worst_slack_cmd max
+  foreach gate $macro_gates($domain) {
+    set arrival [pin_arrival [macro_pin_of $gate]]
+    lappend tap_log [list [$gate getName] $domain \
+      [expr {$gate_reference($gate,slow) - [dict get $arrival slow]}] \
+      [expr {$gate_reference($gate,fast) - [dict get $arrival fast]}]]
+  }
+}
+
+# ---------------------------------------------------------------- scan clock
+# In shift mode every root multiplexer passes scan_clk, and the divided
+# trees lose the divider path that the core trunk was matched to. The same
+# delay, of the same cell kinds, goes into scan_clk ahead of the divided
+# multiplexers, so the domains stay balanced for capture in shift mode too.
+sta::worst_slack_cmd max
+set core_root_slow [dict get [pin_arrival [$root_mux(clk_core) getName]/Y] slow]
+set scan_log {}
+foreach domain {clk_half clk_qtr} {
+  set overhead [expr {[dict get [pin_arrival [$root_mux($domain) getName]/Y] slow] - $core_root_slow}]
+  set scan_delay 0.0
+  set index 0
+  set select_pin [get_pins [$root_mux($domain) getName]/B1]
+  while {$scan_delay + [lindex $unit_delay(BUFx4_ASAP7_75t_R) 0] / 2 < $overhead} {
+    set cell [lindex $trunk_cells [expr {$index % 2}]]
+    insert_buffer -buffer_cell $cell -buffer_name scan_clock_${domain}_$index \
+      -load_pins $select_pin -location [beside_root $domain]
+    set scan_delay [expr {$scan_delay + [lindex $unit_delay($cell) 0]}]
+    incr index
+  }
+  lappend scan_log [list $domain $overhead $scan_delay $index]
+}
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- report
+set report [open $reports_dir/4_1_cts.rpt w]
+puts $report "Clock trees of kimzeyite_ing, func mode, placement parasitics"
+puts $report "\nTrunk buffers (delay added at SS late and FF early, ps)"
+foreach entry $trunk_log {
+  puts $report [format "  %-9s %-20s %6.1f %6.1f" {*}$entry]
+}
+puts $report "\nScan clock delay ahead of the divided multiplexers (ps at SS)"
+foreach entry $scan_log {
+  puts $report [format "  %-9s divider path %6.1f  scan delay %6.1f  buffers %d" {*}$entry]
+}
+puts $report "\nMacro clock lead over the interface registers (SS late, FF early, ps)"
+foreach entry $tap_log {
+  puts $report [format "  %-48s %-9s %6.1f %6.1f" {*}$entry]
+}
+puts $report "\nRegister clock arrivals (SS late, FF early, ps)"
+dict for {key values} [domain_arrivals] {
+  puts $report [format "  %-15s %6d  min %6.1f  mean %6.1f  max %6.1f" $key [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+close $report
+
+write_db $results_dir/4_1_cts.odb

@@ -1,0 +1,91 @@
+# ============================================================================
+# route.tcl : global and detailed routing on M1 to M7
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_design $results_dir/4_cts.odb $func_sdc
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# ---------------------------------------------------------------- global route
+# M2 and M3 carry the cell pins and the bank channels, so they are kept
+# further from their capacity than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- timing at global route
+estimate_parasitics -global_routing
+proc setup_summary {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
+lassign [setup_summary] worst_before total_before
+
+# Setup misses that global routing shows are repaired on the routed guides,
+# and only the nets that moved are routed again.
+if {$worst_before < 0} {
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization 75
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+lassign [setup_summary] worst total
+
+set report [open $reports_dir/5_1_global_route.rpt w]
+puts $report "Global route of kimzeyite_ing, SS, global route parasitics"
+puts $report [format "  %-24s %10s %12s" "" "worst (ps)" "total (ps)"]
+puts $report [format "  %-24s %10.1f %12.1f" "setup before repair" $worst_before $total_before]
+puts $report [format "  %-24s %10.1f %12.1f" "setup after repair" $worst $total]
+puts $report "  overflow                          0 (global routing stops on any)"
+close $report
+
+# A run that misses setup by more than 5% of the period at global route will
+# not close after detailed routing, so it stops here.
+if {$worst < -50} {
+  error "setup misses by [format %.1f $worst] ps at global route"
+}
+
+# ---------------------------------------------------------------- antennas
+# The ASAP7 technology LEF has no antenna rules, and the checker still takes
+# over twenty minutes to find nothing. Antennas are checked and repaired
+# only where some layer has a rule.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers && [check_antennas -report_file $reports_dir/5_1_antennas.rpt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+write_db $results_dir/5_1_global_route.odb
+
+# ---------------------------------------------------------------- detailed route
+# The router keeps to the layers set above: signals on M2 to M7, with M1
+# for pin access only.
+set_thread_count 8
+detailed_route \
+  -output_drc           $reports_dir/5_2_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -droute_end_iter      64 \
+  -verbose              1
+
+if {$antenna_layers && [check_antennas -report_file $reports_dir/5_2_antennas.rpt]} {
+  error "antenna violations remain after detailed routing"
+}
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
+}
+
+write_db $results_dir/5_route.odb
