@@ -145,3 +145,6 @@ ci-floorplan: global_place
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- back end
+include flow/back_end.mk
