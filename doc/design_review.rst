@@ -203,3 +203,72 @@ listed below, all of which held.
        free, so capture paths among the three domains get setup and hold
        checks on scan_clk.
      - Timing of the shift mode in the placed and routed runs and in sign-off
+
+3 Status of the covering runs
+=============================
+
+The covering runs were made on the landed RTL. Their status is listed below.
+The bench runs were judged by the sign-off command's bench check, and the
+placement by the placed report of run main1 (runs/main1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Status
+   * - R1, S2
+     - test=workload, test=workload_x2
+     - Pass, 128.0 bytes per cycle with load-balanced subports.
+   * - R1, S2
+     - test=workload_x1 (destination-chosen subports)
+     - Fails at 124.2 bytes per cycle. Listed in signoff/pending.
+   * - R2
+     - test=workload, test=directed (x4 set)
+     - Pass.
+   * - R3
+     - test=reset_core
+     - Pass.
+   * - R4
+     - Divider phase run (scripts/divider_phase.sh)
+     - Pass in all four release phases. With div_sync moved by one cycle
+       (+shift=1) it fails in all four, as it must.
+   * - R5, S3
+     - test=reset_half, test=reset_core
+     - Pass.
+   * - R6
+     - test=workload_x1 (scheduler routes by descriptor fields)
+     - Every delivered request matched its descriptor. The run fails on
+       throughput only.
+   * - R8
+     - test=stalls
+     - Pass.
+   * - R9
+     - test=held
+     - Pass. Port 0 stalled 123 cycles after the hold and resumed after the
+       grant.
+   * - R10
+     - scripts/check_floorplan.tcl in CI
+     - Pass.
+   * - R11
+     - Cell count at the first synthesis, hold after the clock tree
+     - 133,544 cells at synthesis against the plan's 50,000 (open). Hold after
+       the clock tree is not yet measured on the landed RTL.
+   * - S1
+     - test=directed (x1 set), model self-check
+     - Pass.
+   * - S4
+     - test=bifurcation (x1, sixteen 256-byte requests on port 1), model
+       self-check
+     - Pass. Data and credits are checked in every run.
+   * - S5
+     - test=reset_qtr
+     - Pass. The crossing check of sign-off needs the routed netlist and has
+       not run.
+   * - S6
+     - Shift mode timing
+     - The shift mode is read without warnings after global placement. Its
+       slack on a routed database has not been measured.
+   * - R7, R12
+     - Scan shift simulation, IR drop
+     - Not run yet.

@@ -54,3 +54,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and the sixteen chains are stitched after global placement; with scan_en at 0 every scan flip-flop takes its D input"
+
+# ---------------------------------------------------------------- simulation
+# The divided clocks come from flip-flops of clk_core. In a netlist without
+# delays every divided-clock register would then capture clk_core data of the
+# same edge, one cycle early. Flip-flops get 20 ps from clock to output, and
+# the two dividers 1 ps, so that the divided clocks rise before any data
+# moves, as they do in the block.
+[sim]
+delay_ps = { "*DF*" = 20, "u_clocks.half_divider_q*" = 1, "u_clocks.qtr_divider_q*" = 1 }
+
+# The dividers are written with blocking assignments for the same reason, and
+# Yosys's reading turns them into ordinary flip-flops.
+[[mutants.keep]]
+module = "ing_clocks"
+reason = "the dividers need their blocking assignments, which Yosys's reading drops, so that divided-clock registers capture clk_core data as the hardware does"

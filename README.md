@@ -1,3 +1,92 @@
+# Kimzeyite-ING
+
+Kimzeyite-ING is the ingress block of one x4 UALink switch station, which runs
+as one x4 port, two x2 ports or four x1 ports. Each clk_core cycle it takes
+four 32-byte receive slots (128 bytes), drops flit headers and CRC, finds the
+transaction-layer requests of each port, stores them in a 16 KB credit pool of
+sixteen 128x64 banks, and hands one 64-bit descriptor per request to the
+central scheduler through four 64x64 queues. Granted requests are read back
+per bank and packed onto four 512-bit crossbar subports at half rate. Credits
+return to the link partner on a quarter-rate clock, and configuration sits
+behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
+implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
+and the project's own OpenROAD stages after it.
+
+![Placed layout of run main1: intake and aligner west, banks in four columns, queues along the north edge, reader around the banks, gearbox east](runs/main1_placed.png)
+
+**The design is not signed off.** It is placed at full size; clock trees,
+routing and the full sign-off run are not yet done on the landed RTL, and the
+open items below stand in `signoff/pending` or in this file.
+
+## Targets and results
+
+The customer's targets are listed below with the best figure measured on the
+landed repository and the run that gave it. Run records are in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Receive throughput, x4 and x2 workloads | at least 128 bytes per cycle | 128.0 | bench, test=workload and test=workload_x2 |
+| Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open)** | bench, test=workload_x1 |
+| Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
+| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-105.7 ps (open)**; -20.6 ps on the previous reader netlist | main1; trial3 |
+| clk_half setup at SS, placed | within about 5% of 2.0 ns | +245.4 ps | main1 |
+| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | **-57.3 ps (open)** | main1 |
+| Cells | about 50,000 | **133,544 at synthesis (open)** | main1 |
+| Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
+| SLVT share | at most 25% of cells | 11.8% at synthesis, 7.3% placed | main1 |
+| Starting utilization | 48% | 47.4% | main1, floorplan check |
+| Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500) | main1, floorplan check |
+| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main1, floorplan check |
+| Global routing overflow after placement | none | none | main1 |
+| Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
+| No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
+| Insertion delay, skew, crossing-pair skew, hold at FF, IR drop, DRC, LVS | see the design specification, section 8 | **not yet measured on the landed RTL** | |
+
+## Open items
+
+- The x1 workload with destination-chosen subports reaches 124.2 bytes per
+  cycle. Bank contention holds each read stream to about 29.5 of its 32 bytes
+  per cycle, request latency then holds back in-order release, and credits
+  stop. Load-balanced subports reach 128. Listed in `signoff/pending`.
+  Because that run fails, the sign-off command's coverage, mutant and
+  gate-level checks cannot start (each needs every run to pass), so they are
+  listed too.
+- The block is 2.7 times the planned cell count. The gearbox (41,213 cells)
+  and the rest of the reader (about 50,700) hold most of it, against 22,000
+  planned; the aligner has 18,719 and the release unit 11,956.
+- Placed clk_core slack is -105.7 ps at SS on the landed RTL, in the reader's
+  one-cycle port choice; clk_qtr misses by 57.3 ps on the core reset's path
+  into the credit message enables (runs/main1.rst).
+- Scan chains, clock trees, routing, GDS, the hand-off views (LEF, Liberty,
+  netlist, SPEF) and the full sign-off run have not run on the landed RTL. The
+  back-end scripts (`flow/back_end.mk`) ran only on earlier and reduced
+  netlists.
+
+## Checks of the project's own
+
+The sign-off command checks function, logic, timing, layout and the decks. The
+project's own scripts cover what it does not measure. Flat timing across a
+hierarchy does not apply, because the block is one flat level.
+
+| Script | What it holds | Seen to fail on |
+|---|---|---|
+| `scripts/divider_phase.sh` | Icarus run: clk_half, clk_qtr and the phase copy after rst_core_n is released at each phase of div_sync | div_sync moved by one cycle (`+shift=1`) |
+| `scripts/xprop.sh` | Icarus four-state run: no control output unknown after reset, data inputs unknown | no reset (`+hold=0`) |
+| `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers | a bank flipped to R0 |
+| `scripts/slvt_share.py` | SLVT share of cells at most 25% | |
+| `scripts/utilization.tcl` | standard-cell plus macro area over core area | |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | |
+
+The scan shift simulation through all sixteen chains is not written yet.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off; only
+SIGNOFF PASS is signed off. It also needs OpenROAD, OpenROAD-flow-scripts at
+`$FLOW_HOME`, Yosys with its built-in slang front end, Verilator, Icarus
+Verilog and KLayout, and Python 3 for the reference model (`model/`), which
+uses only the standard library.
+
 ## How to build and test
 
 The build needs OpenROAD, Yosys with its built-in slang front end, KLayout,
