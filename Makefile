@@ -96,7 +96,7 @@ $(eval $(call stage,2_4_tapcell,flow/tapcell.tcl,$(RESULTS)/2_3_pin_place.odb))
 $(eval $(call stage,2_5_pdn,flow/pdn.tcl,$(RESULTS)/2_4_tapcell.odb))
 $(eval $(call stage,2_6_scan_swap,flow/scan_swap.tcl,$(RESULTS)/2_5_pdn.odb))
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(RESULTS)/2_6_scan_swap.odb,$(FUNC_SDC)))
-$(eval $(call stage,3_2_repair_scan,flow/repair_scan.tcl,$(RESULTS)/3_1_global_place.odb,$(SHIFT_SDC)))
+$(eval $(call stage,3_2_repair_scan,flow/repair_scan.tcl,$(RESULTS)/3_2_scan_stitch.odb,$(SHIFT_SDC)))
 $(eval $(call stage,3_2_repair,flow/repair.tcl,$(RESULTS)/3_2_repair_scan.odb,$(FUNC_SDC)))
 $(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,$(RESULTS)/3_2_repair.odb,$(FUNC_SDC)))
 

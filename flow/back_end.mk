@@ -10,6 +10,7 @@ REPORTS          ?= $(BUILD)/reports
 LOGS             ?= $(BUILD)/logs
 STAMPS           ?= $(BUILD)/stamps
 FUNC_SDC         ?= constraints/kimzeyite_ing_func.sdc
+SHIFT_SDC        ?= constraints/kimzeyite_ing_shift.sdc
 CONFIG           ?= signoff/kimzeyite_ing.toml
 TIME             ?= /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
 
@@ -52,11 +53,14 @@ $(eval $(call back_end_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(RESULTS)/3_1
 scan-stitch: $(RESULTS)/3_2_scan_stitch.odb
 
 # ---------------------------------------------------------------- clock trees
-# One session builds the trees with both corners loaded, then setup and hold
-# are repaired at SS and hold at FF, one corner per session.
+# One session builds the trees with both corners loaded. Repair follows in
+# one session per mode and corner: setup and hold at SS, then hold at FF,
+# in func mode and then in shift mode.
 $(eval $(call back_end_stage,4_1_cts,flow/cts.tcl,$(RESULTS)/3_3_detail_place.odb $(FUNC_SDC)))
-$(eval $(call back_end_stage,4_2_cts,flow/cts.tcl,$(RESULTS)/4_1_cts.odb $(FUNC_SDC),REPAIR_CORNER=slow))
-$(eval $(call back_end_stage,4_cts,flow/cts.tcl,$(RESULTS)/4_2_cts.odb $(FUNC_SDC),REPAIR_CORNER=fast))
+$(eval $(call back_end_stage,4_2_cts,flow/cts.tcl,$(RESULTS)/4_1_cts.odb $(FUNC_SDC),REPAIR_PASS=func_slow))
+$(eval $(call back_end_stage,4_3_cts,flow/cts.tcl,$(RESULTS)/4_2_cts.odb $(FUNC_SDC),REPAIR_PASS=func_fast))
+$(eval $(call back_end_stage,4_4_cts,flow/cts.tcl,$(RESULTS)/4_3_cts.odb $(SHIFT_SDC),REPAIR_PASS=shift_slow))
+$(eval $(call back_end_stage,4_cts,flow/cts.tcl,$(RESULTS)/4_4_cts.odb $(SHIFT_SDC),REPAIR_PASS=shift_fast))
 
 cts: $(RESULTS)/4_cts.odb
 

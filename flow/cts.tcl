@@ -11,13 +11,23 @@ suppress_message ORD 2056
 
 # ---------------------------------------------------------------- passes
 # The trees are built with both corners loaded, and repaired afterwards in
-# one session per corner (REPAIR_CORNER slow, then fast). With two corners
-# in one session OpenSTA gives a divided clock the other corner's latency up
-# to its definition cell, about 60 ps too late at FF, and hold repair would
-# pad every path into clk_half and clk_qtr.
-set repair_corner [expr {[info exists ::env(REPAIR_CORNER)] ? $::env(REPAIR_CORNER) : ""}]
+# one session per mode and corner (REPAIR_PASS func_slow, func_fast,
+# shift_slow, shift_fast). With two corners in one session OpenSTA gives a
+# divided clock the other corner's latency up to its definition cell, about
+# 60 ps too late at FF, and hold repair would pad every path into clk_half
+# and clk_qtr. Shift mode gets hold repair of its own, because its inputs
+# and crossings are timed on scan_clk.
+set repair_pass   [expr {[info exists ::env(REPAIR_PASS)] ? $::env(REPAIR_PASS) : ""}]
+set pass_order    {"" 4_1_cts func_slow 4_2_cts func_fast 4_3_cts shift_slow 4_4_cts shift_fast 4_cts}
+set pass_index    [lsearch -exact [dict keys $pass_order] $repair_pass]
+if {$pass_index < 0} {
+  error "unknown REPAIR_PASS $repair_pass"
+}
+set pass_input    [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$pass_index - 1}]] : "3_3_detail_place"}]
+set pass_output   [dict get $pass_order $repair_pass]
+set repair_mode   [lindex [split $repair_pass _] 0]
+set repair_corner [lindex [split $repair_pass _] 1]
 set pass_corners  [dict get {"" {slow SS fast FF} slow {slow SS} fast {fast FF}} $repair_corner]
-set pass_input    [dict get {"" 3_3_detail_place slow 4_1_cts fast 4_2_cts} $repair_corner]
 
 # ---------------------------------------------------------------- corners
 # The macros have a typical view only, which serves both corners.
@@ -39,24 +49,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# The platform's clock wire estimate is 51 ohm/um. Trees are routed on M5
-# and above, at 19 ohm/um.
+# The platform's clock wire estimate is 51 ohm/um. The trees are estimated
+# on M5 instead, at 19 ohm/um, which is closer to the routed trees.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # ---------------------------------------------------------------- repair passes
 # Port budgets follow the tree, so the constraints are read with the tree
-# built. Setup is repaired at SS, hold at both corners with a margin.
-if {$repair_corner ne ""} {
+# built. Setup is repaired at SS in func mode, hold in every pass with a
+# margin.
+if {$repair_pass ne ""} {
   estimate_parasitics -placement
   set ::clock_tree_built 1
-  read_constraints $func_sdc
+  read_constraints [dict get [list func $func_sdc shift $shift_sdc] $repair_mode]
   estimate_parasitics -placement
 
   # A repair that runs out of buffers or area stops with an error. The pass
   # then goes on, and its report shows what is left.
   set before [llength [$block getInsts]]
-  if {$repair_corner eq "slow"} {
+  if {$repair_pass eq "func_slow"} {
     repair_design
     set checks {-setup -hold -setup_margin 0}
   } else {
@@ -73,8 +84,8 @@ if {$repair_corner ne ""} {
   estimate_parasitics -placement
 
   set scene  [sta::find_scene $repair_corner]
-  set report [open $reports_dir/4_cts_$repair_corner.rpt w]
-  puts $report "Repair at $repair_corner, placement parasitics"
+  set report [open $reports_dir/4_cts_$repair_pass.rpt w]
+  puts $report "Repair in $repair_mode mode at $repair_corner, placement parasitics"
   puts $report [format "  cells added          %8d" $added]
   foreach {side check} {max setup min hold} {
     puts $report [format "  %-5s worst %8.1f ps  total %10.1f ps" $check \
@@ -83,7 +94,7 @@ if {$repair_corner ne ""} {
   }
   close $report
 
-  write_db $results_dir/[dict get {slow 4_2_cts fast 4_cts} $repair_corner].odb
+  write_db $results_dir/$pass_output.odb
   exit
 }
 
@@ -386,13 +397,16 @@ set divider_names [lmap domain {clk_half clk_qtr} {$divider($domain) getName}]
 # ---------------------------------------------------------------- trunk delays
 # Every divided clock carries the divider register and two RVT cells, which
 # do not scale like the LVT tree between SS and FF. A trunk ahead of a tree
-# therefore grows one buffer at a time, an LVT or an RVT one, whichever
-# leaves the smaller error at both corners. FF errors count double, as FF
-# delays are about half as long.
+# therefore grows one buffer at a time, an LVT or an RVT one in two sizes,
+# whichever leaves the smaller error at both corners. FF errors count
+# double, as FF delays are about half as long. The delays below are first
+# guesses, replaced by what each insertion measures.
 set core_limit    350.0
-set trunk_cells   {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
-set unit_delay(BUFx4_ASAP7_75t_L) {22 13}
-set unit_delay(BUFx4_ASAP7_75t_R) {26 13}
+set trunk_cells   {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set unit_delay(BUFx4_ASAP7_75t_L) {24 13}
+set unit_delay(BUFx4_ASAP7_75t_R) {30 14}
+set unit_delay(BUFx2_ASAP7_75t_L) {14 8}
+set unit_delay(BUFx2_ASAP7_75t_R) {17 8}
 set trunk_log     {}
 
 # Grows a trunk ahead of load_pin until the quantity that measure returns

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_design $results_dir/3_1_global_place.odb $shift_sdc
+load_design $results_dir/3_2_scan_stitch.odb $shift_sdc
 
 # scan_en is held by case analysis in the functional constraints, so only
 # the shift constraints show its fanout of one SE pin per flip-flop.

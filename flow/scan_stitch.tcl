@@ -142,8 +142,10 @@ foreach flop $flops {
 
 # ---------------------------------------------------------------- divider registers
 # The dividers are clocked at the tree root, about 300 ps ahead of every
-# other register. They go last in a core chain, where no flop captures
-# from them.
+# other register. They go second and third in a core chain: at either end
+# they would stand on a scan port's path, far from the mean clock arrival
+# that the port budgets count from. The one flop behind them needs hold
+# buffers on its SI net.
 set dividers {}
 foreach name {u_clocks.u_half_buf.u_cell u_clocks.u_qtr_buf.u_cell} {
   set net [[[$block findInst $name] findITerm A] getNet]
@@ -214,7 +216,7 @@ foreach index [lsearch -all -index 0 $chain_list clk_core] {
     set shortest $index
   }
 }
-lset chain_list $shortest 1 [concat [lindex $chain_list $shortest 1] $dividers]
+lset chain_list $shortest 1 [linsert [lindex $chain_list $shortest 1] 1 {*}$dividers]
 
 if {[llength $chain_list] != $chain_count} {
   error "made [llength $chain_list] chains, expected $chain_count"
