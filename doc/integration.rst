@@ -1,6 +1,6 @@
-==================================
+===============================
 Kimzeyite-ING integration notes
-==================================
+===============================
 
 Kimzeyite-ING is one flat block, kimzeyite_ing, that the top places once per
 station beside the station's process and thermal monitor. These notes state

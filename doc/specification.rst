@@ -857,6 +857,15 @@ A core of width W and height 1.5 W with 25,900 um2 has W = 131.4 um, so the
 core is about 132 um wide and 198 um tall. The exact outline is set from the
 first synthesis and is fixed at RTL freeze.
 
+The synthesis of the finished RTL gave 17,627 um2 of standard cells, so the
+outline in use is derived again from that figure as follows. The core must
+hold (17,627 + 5,431) / 0.48 = 48,037 um2. A die of 180.900 x 271.350 um,
+exactly 1.5 times taller than wide and on the site and row grid, with a
+1.08 um core margin gives a core of 178.74 x 269.19 um = 48,115 um2, which is
+47.9% utilization. Because the standard-cell area is 2.5 times the estimate,
+the clock trees and the east edge are longer than the figures above assume.
+The outline is not frozen yet.
+
 10.2 Placement
 --------------
 

@@ -1,6 +1,6 @@
-===========================================
+======================================
 Run main1: placement of the landed RTL
-===========================================
+======================================
 
 This run placed the repository as landed (RTL of commit 5b1225c, flow of
 commit 3453e5a) in the project's own build folder, with four threads. The

@@ -1,0 +1,66 @@
+==================
+Kimzeyite-ING runs
+==================
+
+Every run that decided something is listed below, failed ones too, with the
+stage it reached and its figures at SS. Times are in ps and areas in um2.
+Each run has a record beside this file. Hold, overflow and DRC are given
+where the run reached the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS clk_core / clk_half / clk_qtr
+     - TNS clk_core
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, core area
+   * - trial1
+     - first full RTL, first outline
+     - detailed placement
+     - -727.4 / +229.3 / +23.0
+     - -3,713,885
+     - not run
+     - none
+     - not run
+     - 168,131, 52,566
+   * - trial2
+     - reader with registered port load, outline 180.9 x 271.35 um
+     - detailed placement
+     - -55.6 / +284.0 / +173.5
+     - -55,124
+     - not run
+     - none
+     - not run
+     - 143,619, 48,115
+   * - trial3
+     - as trial2, rebuffer chains removed in repair
+     - detailed placement
+     - -20.6 / +284.0 / +173.5
+     - -4,892
+     - not run
+     - none
+     - not run
+     - 143,619, 48,115
+   * - main1
+     - commits 5b1225c (RTL) and 3453e5a (flow)
+     - detailed placement
+     - -105.7 / +245.4 / -57.3
+     - -269,094
+     - not run
+     - none
+     - not run
+     - 140,442, 48,115
+   * - cts1
+     - main1's placement, scan stitched, flow of fa2a8a0
+     - first clock tree pass
+     - -137.9 (all clocks, before repair)
+     - not recorded
+     - -234.3 at SS, -162.3 at FF
+     - not run
+     - not run
+     - 140,442, 48,115

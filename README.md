@@ -40,7 +40,10 @@ landed repository and the run that gave it. Run records are in `runs/`.
 | Global routing overflow after placement | none | none | main1 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay, skew, crossing-pair skew, hold at FF, IR drop, DRC, LVS | see the design specification, section 8 | **not yet measured on the landed RTL** | |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **405.9 and 508.2 ps (open)** | cts1, first tree pass before repair |
+| Skew within a domain, SS and FF | at most 80 ps | 51.2 and 56.5 ps at most | cts1 |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **133.3 ps at SS, 88.6 ps at FF (open)** | cts1 |
+| Hold at FF, IR drop, DRC, LVS, routed timing | see the design specification, section 8 | **not yet measured on the full design** | |
 
 ## Open items
 
@@ -57,10 +60,14 @@ landed repository and the run that gave it. Run records are in `runs/`.
 - Placed clk_core slack is -105.7 ps at SS on the landed RTL, in the reader's
   one-cycle port choice; clk_qtr misses by 57.3 ps on the core reset's path
   into the credit message enables (runs/main1.rst).
-- Scan chains, clock trees, routing, GDS, the hand-off views (LEF, Liberty,
-  netlist, SPEF) and the full sign-off run have not run on the landed RTL. The
-  back-end scripts (`flow/back_end.mk`) ran only on earlier and reduced
-  netlists.
+- The clock trees miss their insertion targets by 56 ps (clk_core) and 88 ps
+  (clk_half) at SS, and crossing pairs reach 133 ps of skew (run cts1). The
+  divider path costs about 146 ps, and the targets were derived for a core of
+  about 25,900 um2 where this one is 48,115 um2.
+- Routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF) and the full
+  sign-off run have not run on the full design. The back-end scripts ran
+  end to end only on a reduced scratch netlist outside the repository, whose
+  figures are not results of this design.
 
 ## Checks of the project's own
 
@@ -73,9 +80,9 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/divider_phase.sh` | Icarus run: clk_half, clk_qtr and the phase copy after rst_core_n is released at each phase of div_sync | div_sync moved by one cycle (`+shift=1`) |
 | `scripts/xprop.sh` | Icarus four-state run: no control output unknown after reset, data inputs unknown | no reset (`+hold=0`) |
 | `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers | a bank flipped to R0 |
-| `scripts/slvt_share.py` | SLVT share of cells at most 25% | |
-| `scripts/utilization.tcl` | standard-cell plus macro area over core area | |
-| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | |
+| `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
+| `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | four extra buffers ahead of one clk_half leaf buffer |
 
 The scan shift simulation through all sixteen chains is not written yet.
 
