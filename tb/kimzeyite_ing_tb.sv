@@ -1199,7 +1199,7 @@ module kimzeyite_ing_tb;
 
   always @(negedge clk_core) step();
 
-  // ---------------------------------------------------------------- sequence helpers
+  // ---------------------------------------------------------------- sequence tasks
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk_core);
   endtask
