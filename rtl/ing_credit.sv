@@ -63,7 +63,11 @@ module ing_credit
   end
 
   // The message register also spaces messages two clk_qtr cycles apart.
-  assign send = (core_phase == 2'd3) & pending & ~message_valid_q & ~qtr_rst & ~core_rst & ~cfg_restart;
+  // core_rst is left out because its net reaches the whole clk_core domain and
+  // is too slow for a clk_core to clk_qtr path. A message formed while the
+  // core is in reset is harmless: qtr_rst rises at the same clk_qtr edge and
+  // masks crd_valid, and the reset reloads the accumulators.
+  assign send = (core_phase == 2'd3) & pending & ~message_valid_q & ~qtr_rst & ~cfg_restart;
 
   // ---------------------------------------------------------------- clk_core accumulators
   // A message captured at the edge where qtr_rst rises is masked at the
