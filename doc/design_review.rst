@@ -209,7 +209,7 @@ listed below, all of which held.
 
 The covering runs were made on the landed RTL. Their status is listed below.
 The bench runs were judged by the sign-off command's bench check, and the
-placement by the placed report of run main1 (runs/main1.rst).
+placement by the placed report of run main2 (runs/main2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ placement by the placed report of run main1 (runs/main1.rst).
      - Pass.
    * - R11
      - Cell count at the first synthesis, hold after the clock tree
-     - 133,544 cells at synthesis against the plan's 50,000 (open). Hold after
+     - 133,304 cells at synthesis against the plan's 50,000 (open). Hold after
        the clock tree is not yet measured on the landed RTL.
    * - S1
      - test=directed (x1 set), model self-check

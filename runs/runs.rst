@@ -64,3 +64,12 @@ where the run reached the stage that measures them.
      - not run
      - not run
      - 140,442, 48,115
+   * - main2
+     - commit 06b0f95, scan stitched before repair
+     - detailed placement
+     - -57.1 / +229.4 / +216.9
+     - -50,510
+     - not run
+     - none
+     - not run
+     - 140,047, 48,115

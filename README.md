@@ -12,7 +12,7 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Placed layout of run main1: intake and aligner west, banks in four columns, queues along the north edge, reader around the banks, gearbox east](runs/main1_placed.png)
+![Placed layout of run main2: intake and aligner west, banks in four columns, queues along the north edge, reader around the banks, gearbox east](runs/main2_placed.png)
 
 **The design is not signed off.** It is placed at full size; clock trees,
 routing and the full sign-off run are not yet done on the landed RTL, and the
@@ -28,16 +28,17 @@ landed repository and the run that gave it. Run records are in `runs/`.
 | Receive throughput, x4 and x2 workloads | at least 128 bytes per cycle | 128.0 | bench, test=workload and test=workload_x2 |
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open)** | bench, test=workload_x1 |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
-| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-105.7 ps (open)**; -20.6 ps on the previous reader netlist | main1; trial3 |
-| clk_half setup at SS, placed | within about 5% of 2.0 ns | +245.4 ps | main1 |
-| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | **-57.3 ps (open)** | main1 |
-| Cells | about 50,000 | **133,544 at synthesis (open)** | main1 |
+| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-57.1 ps (open)**; -20.6 ps on the previous reader netlist | main2; trial3 |
+| clk_half setup at SS, placed | within about 5% of 2.0 ns | +229.4 ps | main2 |
+| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +216.9 ps | main2 |
+| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed (open)** | main2 |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 11.8% at synthesis, 7.3% placed | main1 |
-| Starting utilization | 48% | 47.4% | main1, floorplan check |
-| Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500) | main1, floorplan check |
-| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main1, floorplan check |
-| Global routing overflow after placement | none | none | main1 |
+| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.2% placed | main2 |
+| Starting utilization | 48% | 47.4% | main2, floorplan check |
+| Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500) | main2, floorplan check |
+| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main2, floorplan check |
+| Global routing overflow after placement | none | none | main2 |
+| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main2 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
 | Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **405.9 and 508.2 ps (open)** | cts1, first tree pass before repair |
@@ -57,9 +58,9 @@ landed repository and the run that gave it. Run records are in `runs/`.
 - The block is 2.7 times the planned cell count. The gearbox (41,213 cells)
   and the rest of the reader (about 50,700) hold most of it, against 22,000
   planned; the aligner has 18,719 and the release unit 11,956.
-- Placed clk_core slack is -105.7 ps at SS on the landed RTL, in the reader's
-  one-cycle port choice; clk_qtr misses by 57.3 ps on the core reset's path
-  into the credit message enables (runs/main1.rst).
+- Placed clk_core slack is -57.1 ps at SS on the landed RTL (5.7% of the
+  period), in the reader's one-cycle port choice, which needs a register
+  stage (runs/main2.rst).
 - The clock trees miss their insertion targets by 56 ps (clk_core) and 88 ps
   (clk_half) at SS, and crossing pairs reach 133 ps of skew (run cts1). The
   divider path costs about 146 ps, and the targets were derived for a core of
