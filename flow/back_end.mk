@@ -117,5 +117,6 @@ signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory utilization || status=1; \
 	PLACED_ODB=$(RESULTS)/3_3_detail_place.odb $(BACK_END_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	scripts/divider_phase.sh || status=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.csv || status=1; \
 	scripts/xprop.sh || status=1; \
 	exit $$status

@@ -84,8 +84,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
 | `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | four extra buffers ahead of one clk_half leaf buffer |
-
-The scan shift simulation through all sixteen chains is not written yet.
+| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains of the placed netlist, every scan_out bit checked against its chain's length and inversion; passes on run main2's database (3,402 shift cycles, about 8 minutes) | a chain list with one length off by one, and a netlist with one chain broken |
 
 ## Tools
 
