@@ -124,6 +124,9 @@ The make targets are listed below.
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
+| `make cts`, `make route`, `make finish` | Clock trees, routing, and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
+| `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml` and the project's own checks |
 | `make ci` | The test command above |
 | `make clean` | Removes `build/kimzeyite_ing/` |
 
