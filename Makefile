@@ -135,10 +135,10 @@ ci:
 	$(MAKE) -k ci-bench ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 ci-early: global_place
-	signoff run $(CONFIG) --early $(RESULTS)/3_1_global_place.odb
+	signoff run $(CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(BUILD)/signoff_early
 
 ci-floorplan: global_place
 	PLACED_ODB=$(RESULTS)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl

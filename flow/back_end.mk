@@ -17,11 +17,11 @@ TIME             ?= /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
-# Thread counts are pinned: four for every stage, eight for detailed
+# Thread counts are pinned: four for every stage, ten for detailed
 # routing, which route.tcl sets itself.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: scan-stitch cts route finish clock-report clock-report-cts slvt-share utilization signoff FORCE
+.PHONY: scan-stitch cts route finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
 
 # ---------------------------------------------------------------- content stamps
 # As in the root Makefile: a stamp holds the checksums of a stage's inputs
@@ -77,10 +77,38 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6
 
 finish: $(RESULTS)/6_final.odb
 
+# ---------------------------------------------------------------- hand-off views
+# One session per view: the abstract, the SPEF, and one timing model per
+# corner, SS then FF, each on the SPEF. A view whose run fails is removed.
+$(eval $(call stamp,6_final_lef,flow/views.tcl flow/common.tcl $(RESULTS)/6_final.odb,VIEW=lef))
+$(eval $(call stamp,6_final_spef,flow/views.tcl flow/common.tcl $(RESULTS)/6_final.odb,VIEW=spef))
+$(eval $(call stamp,6_final_slow,flow/views.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=slow))
+$(eval $(call stamp,6_final_fast,flow/views.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=fast))
+
+# $(1) view, $(2) stamp and log, $(3) environment of the run
+define view_stage
+$(RESULTS)/$(1): $(STAMPS)/$(2).sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1)"
+	@$(3) $(TIME) $(BACK_END_OPENROAD) flow/views.tcl > $(LOGS)/$(2).log 2>&1 || { rm -f $$@; tail -30 $(LOGS)/$(2).log; exit 1; }
+	@tail -1 $(LOGS)/$(2).log
+endef
+
+$(eval $(call view_stage,6_final.lef,6_final_lef,VIEW=lef))
+$(eval $(call view_stage,6_final.spef,6_final_spef,VIEW=spef))
+$(eval $(call view_stage,6_final_slow.lib,6_final_slow,VIEW=lib CORNER=slow))
+$(eval $(call view_stage,6_final_fast.lib,6_final_fast,VIEW=lib CORNER=fast))
+
+# One session at a time, in this order.
+$(RESULTS)/6_final.spef: | $(RESULTS)/6_final.lef
+$(RESULTS)/6_final_fast.lib: | $(RESULTS)/6_final_slow.lib
+
+views: $(RESULTS)/6_final.lef $(RESULTS)/6_final.spef $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib
+
 # ---------------------------------------------------------------- clock report
 # One session per corner, SS then FF, on extracted parasitics. A missed
 # target fails the run after both corners are reported.
-$(eval $(call stamp,clock_report,flow/clock_report.tcl flow/common.tcl $(RESULTS)/6_final.odb $(FUNC_SDC)))
+$(eval $(call stamp,clock_report,flow/clock_report.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(FUNC_SDC)))
 
 $(REPORTS)/clock_fast.rpt: $(STAMPS)/clock_report.sha256
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -111,7 +139,8 @@ utilization: $(RESULTS)/6_final.odb
 # check runs even after another has failed, and the target fails if any did.
 signoff: $(RESULTS)/6_final.odb
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory -k views || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/corner.tcl
 set_thread_count 4
 suppress_message STA 1212
 suppress_message STA 1140
@@ -20,17 +21,7 @@ set insertion_limit [dict create clk_core 350.0 clk_half 420.0 clk_qtr 420.0]
 set skew_limit      80.0
 
 # ---------------------------------------------------------------- design
-# One corner per session, as sign-off times it: with two corners loaded a
-# divided clock's latency mixes them.
-define_corners $corner
-set library_corner [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT RVT} {
-  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${library_corner}_nldm_2\[12\]*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+read_corner $corner
 read_db $database
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl

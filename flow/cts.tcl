@@ -159,18 +159,46 @@ set divider(clk_qtr)  [divider_of $definition(clk_qtr)]
 # divider registers and their inverters are the fastest SLVT sizes.
 foreach domain {clk_half clk_qtr} {
   $divider($domain) swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
-  set inverter [[driver_of [[$definition($domain) findITerm A] getNet]] getInst]
-  if {[string match INV* [[$inverter getMaster] getName]]} {
-    $inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+  set inverter($domain) [[driver_of [[$definition($domain) findITerm A] getNet]] getInst]
+  if {![string match INV* [[$inverter($domain) getMaster] getName]]} {
+    error "[$definition($domain) getName] is not driven by the divider's inverter"
   }
+  $inverter($domain) swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+}
+
+# The wrappers instantiate RVT cells, which cost the divided clocks about
+# 40 ps at SS in the definition buffer and multiplexer. Every root group
+# cell takes its SLVT twin, with the same pins.
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} {
+    $inst swapMaster [$::db findMaster $twin]
+  }
+}
+foreach domain {clk_core clk_half clk_qtr} {
+  slvt_twin $root_mux($domain)
+  foreach iterm [$root_mux($domain) getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set feeder [driver_of [$iterm getNet]]
+    if {$feeder ne "NULL" && [string match INV* [[[$feeder getInst] getMaster] getName]]} {
+      slvt_twin [$feeder getInst]
+    }
+  }
+}
+foreach domain {clk_half clk_qtr} {
+  slvt_twin $definition($domain)
 }
 
 # Rows from the south edge, and x offsets from the pin in sites.
+# The inverters go with them: left where the placer put them, each drove
+# 40 um of wire and cost the divided clocks 25 ps at SS.
 set root_places [list \
   $root_mux(clk_core)   0   0 \
   $divider(clk_half)    1 -24 \
   $divider(clk_qtr)     1   4 \
+  $inverter(clk_half)   2 -18 \
   $definition(clk_half) 2 -10 \
+  $inverter(clk_qtr)    2  12 \
   $definition(clk_qtr)  2   4 \
   $root_mux(clk_half)   3 -12 \
   $root_mux(clk_qtr)    3   4]
@@ -206,10 +234,15 @@ proc macro_of {gate} {
 }
 
 # Each macro clock pin is 25 fF, which an ICGx1 drives in about 200 ps at SS.
+# The register clock gates each drive a subtree of 128 to 512 flip-flops
+# and are the largest single delay in it, so they take the SLVT ICGx4.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [macro_of $inst] ne "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[macro_of $inst] ne "NULL"} {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
     lappend held [list $inst ""]
+  } else {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   }
 }
 
@@ -241,7 +274,7 @@ set held [lmap entry $held {
 # branch. The tree builder runs only once in a session, so each macro tree
 # is built under a clock of its own on its root buffer, which is joined to
 # the multiplexer afterwards. Its trunk is set further down.
-set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set macro_clocks  {}
 foreach domain {clk_core clk_half clk_qtr} {
   set macro_gates($domain) [lmap entry $held {
@@ -269,12 +302,16 @@ foreach domain [array names macro_root] {
 }
 
 # ---------------------------------------------------------------- trees
+# SLVT tree buffers, since every tree misses its insertion target in LVT.
+# A clk_half branch of 160 um ran unbuffered in LVT and cost 160 ps, so
+# branches get a buffer every 60 um.
 clock_tree_synthesis \
-  -root_buf        BUFx16f_ASAP7_75t_L \
-  -buf_list        BUFx16f_ASAP7_75t_L \
+  -root_buf        BUFx16f_ASAP7_75t_SL \
+  -buf_list        BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size         30 \
   -sink_clustering_max_diameter 80 \
+  -distance_between_buffers     60 \
   -apply_ndr       none \
   -repair_clock_nets
 
@@ -289,31 +326,6 @@ foreach clock $macro_clocks {
 }
 foreach domain [array names macro_root] {
   [$macro_root($domain) findITerm A] connect $root_net($domain)
-}
-
-# ---------------------------------------------------------------- fast tree flavour
-# Every clk_half register sits behind the divider path, about 140 ps at SS,
-# and clk_half has to arrive within 80 ps of clk_core at the crossings. The
-# macro trees have to run ahead of the register trees. Both are therefore
-# built from the SLVT twins of the tree buffers, about a tenth faster.
-set queue [list $root_net(clk_half)]
-foreach domain [array names macro_root] {
-  $macro_root($domain) swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
-  lappend queue [[$macro_root($domain) findITerm Y] getNet]
-}
-while {[llength $queue]} {
-  set net   [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L" ||
-        [string match macro_clock_root_* [$inst getName]]} continue
-    $inst swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
-    set output [[$inst getFirstOutput] getNet]
-    if {$output ne "NULL"} {
-      lappend queue $output
-    }
-  }
 }
 
 # ---------------------------------------------------------------- root drivers
@@ -340,7 +352,7 @@ proc beside_root {domain} {
   list [microns [lindex $location 0]] [microns [expr {[lindex $location 1] + [$::site getHeight]}]]
 }
 
-foreach {domain cell} {clk_core BUFx16f_ASAP7_75t_L clk_half BUFx16f_ASAP7_75t_SL clk_qtr BUFx16f_ASAP7_75t_L} {
+foreach {domain cell} {clk_core BUFx16f_ASAP7_75t_SL clk_half BUFx16f_ASAP7_75t_SL clk_qtr BUFx16f_ASAP7_75t_SL} {
   set root_driver($domain) [insert_buffer -buffer_cell $cell \
     -buffer_name clock_drive_$domain -load_pins [pin_of [tree_root_load $root_net($domain)]] \
     -location [beside_root $domain]]
@@ -395,8 +407,8 @@ proc domain_means {} {
 set divider_names [lmap domain {clk_half clk_qtr} {$divider($domain) getName}]
 
 # ---------------------------------------------------------------- trunk delays
-# Every divided clock carries the divider register and two RVT cells, which
-# do not scale like the LVT tree between SS and FF. A trunk ahead of a tree
+# Every divided clock carries the divider register and its inverter, which
+# do not scale like the buffer tree between SS and FF. A trunk ahead of a tree
 # therefore grows one buffer at a time, an LVT or an RVT one in two sizes,
 # whichever leaves the smaller error at both corners. FF errors count
 # double, as FF delays are about half as long. The delays below are first

@@ -74,7 +74,7 @@ write_db $results_dir/5_1_global_route.odb
 # ---------------------------------------------------------------- detailed route
 # The router keeps to the layers set above: signals on M2 to M7, with M1
 # for pin access only.
-set_thread_count 8
+set_thread_count 10
 detailed_route \
   -output_drc           $reports_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
