@@ -17,7 +17,7 @@ TIME             ?= /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
-# Thread counts are pinned: four for every stage, ten for detailed
+# Thread counts are pinned: four for every stage, twelve for detailed
 # routing, which route.tcl sets itself.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 

@@ -395,6 +395,9 @@ module ing_read_stream
         won_rank[j][r] = by_first | (by_second & ~first_won[j]);
       end
     end
+    // Every bit is written below, but through a variable index, which reads
+    // as a loop from issued to itself without this default.
+    issued = '0;
     for (int r = 0; r < 4; r++) begin
       for (int j = 0; j < 4; j++) begin
         issued[{2'(rank_start_q + 2'(r)), 2'(j)}] = won_rank[j][r];

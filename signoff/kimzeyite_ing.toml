@@ -29,6 +29,44 @@ sdc  = ["constraints/kimzeyite_ing_func.sdc"]
 name = "shift"
 sdc  = ["constraints/kimzeyite_ing_shift.sdc"]
 
+# ---------------------------------------------------------------- netlist structure
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of both responses is always 0 (interface specification, section 2.6)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]",
+          "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]",
+          "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]",
+          "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]",
+          "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+          "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+          "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+          "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "CTRL holds the only writable bits, bits 2:0 in byte 0, and STATUS is cleared through bit 1, so write data above bit 2 and the strobes of bytes 1 to 3 have nothing to write (interface specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "sch_gnt_data[0]", "sch_gnt_data[28]", "sch_gnt_data[29]",
+          "sch_gnt_data[30]", "sch_gnt_data[31]", "sch_gnt_data[32]",
+          "sch_gnt_data[33]", "sch_gnt_data[34]", "sch_gnt_data[35]",
+          "sch_gnt_data[36]", "sch_gnt_data[64]", "sch_gnt_data[65]",
+          "sch_gnt_data[66]", "sch_gnt_data[67]", "sch_gnt_data[68]",
+          "sch_gnt_data[69]", "sch_gnt_data[70]", "sch_gnt_data[71]",
+          "sch_gnt_data[72]", "sch_gnt_data[100]", "sch_gnt_data[101]",
+          "sch_gnt_data[102]", "sch_gnt_data[103]", "sch_gnt_data[104]",
+          "sch_gnt_data[105]", "sch_gnt_data[106]", "sch_gnt_data[107]",
+          "sch_gnt_data[108]", "sch_gnt_data[136]", "sch_gnt_data[137]",
+          "sch_gnt_data[138]", "sch_gnt_data[139]", "sch_gnt_data[140]",
+          "sch_gnt_data[141]", "sch_gnt_data[142]", "sch_gnt_data[143]"
+]
+reason = "a grant returns the descriptor's handle unchanged; its address bit 0 is always 0 and its sequence number (bits 35:28) serves the scheduler's ordering, so the reader uses neither (interface specification, section 2.4)"
+
 # ---------------------------------------------------------------- reset crossings
 [[crossing]]
 scheme = "synchroniser"
