@@ -208,8 +208,9 @@ listed below, all of which held.
 =============================
 
 The covering runs were made on the landed RTL. Their status is listed below.
-The bench runs were judged by the sign-off command's bench check, and the
-placement by the placed report of run main2 (runs/main2.rst).
+The bench runs were judged by the sign-off command's bench check, the
+placement by the placed report of run main2 (runs/main2.rst), and the clock
+trees and routing by run main3 (runs/main3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,8 @@ placement by the placed report of run main2 (runs/main2.rst).
      - Pass, 128.0 bytes per cycle with load-balanced subports.
    * - R1, S2
      - test=workload_x1 (destination-chosen subports)
-     - Fails at 124.2 bytes per cycle. Listed in signoff/pending.
+     - Fails at 124.2 bytes per cycle after three attempts on the reader
+       (runs/reader_x1.rst). Listed in signoff/pending.
    * - R2
      - test=workload, test=directed (x4 set)
      - Pass.
@@ -252,8 +254,11 @@ placement by the placed report of run main2 (runs/main2.rst).
      - Pass.
    * - R11
      - Cell count at the first synthesis, hold after the clock tree
-     - 133,304 cells at synthesis against the plan's 50,000 (open). Hold after
-       the clock tree is not yet measured on the landed RTL.
+     - 133,304 cells at synthesis against the plan's 50,000 (open). The macro
+       clock pins lead their interface registers by 26 to 71 ps at FF. Hold
+       repair after the tree added 10,356 cells at SS and 16,918 buffers at
+       FF, most on the clk_core to clk_half paths into the gearbox rather
+       than at the macros (run main3).
    * - S1
      - test=directed (x1 set), model self-check
      - Pass.
@@ -268,7 +273,8 @@ placement by the placed report of run main2 (runs/main2.rst).
    * - S6
      - Shift mode timing
      - The shift mode is read without warnings after global placement. Its
-       slack on a routed database has not been measured.
+       hold was repaired after the tree, to +4.9 ps at SS and +4.6 ps at FF
+       with placement parasitics (run main3).
    * - R7, R12
      - Scan shift simulation, IR drop
      - Not run yet.

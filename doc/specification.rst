@@ -864,7 +864,8 @@ exactly 1.5 times taller than wide and on the site and row grid, with a
 1.08 um core margin gives a core of 178.74 x 269.19 um = 48,115 um2, which is
 47.9% utilization. Because the standard-cell area is 2.5 times the estimate,
 the clock trees and the east edge are longer than the figures above assume.
-The outline is not frozen yet.
+The outline of 180.900 x 271.350 um is fixed at RTL freeze, which is declared
+in the project's README.
 
 10.2 Placement
 --------------

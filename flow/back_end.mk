@@ -17,8 +17,8 @@ TIME             ?= /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
-# Thread counts are pinned: four for every stage, twelve for detailed
-# routing, which route.tcl sets itself.
+# Thread counts are pinned: four for every stage and twelve for routing,
+# which route.tcl sets itself.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
 .PHONY: scan-stitch cts route finish views clock-report clock-report-cts slvt-share utilization signoff FORCE

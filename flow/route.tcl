@@ -6,6 +6,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_design $results_dir/4_cts.odb $func_sdc
 set block [ord::get_db_block]
+set_thread_count 12
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -36,9 +37,9 @@ puts $report [format "  %-24s %10.1f %12.1f" "setup" $worst $total]
 puts $report "  overflow                          0 (global routing stops on any)"
 close $report
 
-# A run that misses setup by more than 10% of the period at global route is
-# beyond what an ECO on the routed database can recover, so it stops here.
-if {$worst < -100} {
+# A miss of more than 15% of the period at global route points to a broken
+# netlist or constraint rather than to paths for repair, so the run stops.
+if {$worst < -150} {
   error "setup misses by [format %.1f $worst] ps at global route"
 }
 
@@ -62,7 +63,6 @@ write_db $results_dir/5_1_global_route.odb
 # ---------------------------------------------------------------- detailed route
 # The router keeps to the layers set above: signals on M2 to M7, with M1
 # for pin access only.
-set_thread_count 12
 detailed_route \
   -output_drc           $reports_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \

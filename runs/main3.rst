@@ -1,0 +1,130 @@
+==============================================
+Run main3: clock trees and routing of the RTL
+==============================================
+
+This run took the landed RTL (commit 06b0f95) from synthesis through
+placement, the clock trees and their repair passes, routing and the final
+views, in the project's own build folder with four threads a stage and ten
+for detailed routing. Synthesis and placement repeat run main2 exactly
+(133,304 cells at synthesis, clk_core -57.1 ps placed). The clock tree
+stage is that of commit b926243 and later.
+
+1 Clock trees
+=============
+
+The first tree pass of the session, with the flow of run cts1, gave the
+register arrivals below (SS late and FF early, placement parasitics, from
+reports/4_1_cts.rpt).
+
+.. code-block:: text
+
+   clk_core,slow    21991  min  414.3  mean  431.7  max  467.0
+   clk_half,slow     2563  min  550.8  mean  583.7  max  599.5
+   clk_half  divider path  217.7
+
+The clk_half path to a CSR register read as follows at SS. The divider
+path (multiplexer, divider, inverter, definition buffer, multiplexer) took
+200 ps, and one branch of the register tree ran 160 um without a buffer.
+
+.. code-block:: text
+
+   u_clocks.u_core_mux.u_cell/Y (AO22x2_ASAP7_75t_R)      41.1    42.6
+   u_clocks.half_divider_q/QN (SDFHx4_ASAP7_75t_SL)       58.0   100.8
+   _123035_/Y (INVx3_ASAP7_75t_SL)                        38.2   139.0
+   u_clocks.u_half_buf.u_cell/Y (BUFx4_ASAP7_75t_R)       54.7   193.7
+   u_clocks.u_half_mux.u_cell/Y (AO22x2_ASAP7_75t_R)      49.4   243.0
+   ...
+   clkbuf_1_0_0_half_clk_regs/Y (BUFx16f_ASAP7_75t_L)     32.2   423.9
+   clkbuf_leaf_2_half_clk_regs/Y (BUFx16f_ASAP7_75t_L)   159.8   583.7
+
+Three changes followed, each from that path:
+
+- The root group cells that the wrappers instantiate in RVT (multiplexers,
+  their select inverters and the definition buffers) take their SLVT twins.
+- The register clock gates (64 slot gates and 4 beat gates in the gearbox)
+  take ICGx4 in SLVT, and the tree buffers are SLVT, with a buffer every
+  60 um on long branches.
+- The divider inverters, which the placer had left 40 um from the root
+  group, are placed beside their dividers.
+
+The arrivals then read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - before
+     - SLVT and buffered branches
+     - inverters placed
+   * - clk_core mean, SS late
+     - 431.7
+     - 372.3
+     - 368.2
+   * - clk_half mean, SS late
+     - 583.7
+     - 480.8
+     - 438.3
+   * - clk_half max, SS late
+     - 599.5
+     - 502.3
+     - 459.7
+   * - clk_half divider path, SS
+     - 217.7
+     - 176.2
+     - 133.7
+
+2 Repair after the tree
+=======================
+
+The tree stage's repair passes ran one mode and corner each, on placement
+parasitics. Their reports read as follows.
+
+.. code-block:: text
+
+   Repair in func mode at slow          cells added 10356
+     setup worst    -78.5 ps  total   -83211.2 ps
+     hold  worst     -1.1 ps  total       -1.5 ps
+   Repair in func mode at fast          cells added 16918
+     hold  worst      3.7 ps  total        0.0 ps
+   Repair in shift mode at slow         cells added   264
+     hold  worst      4.9 ps  total        0.0 ps
+   Repair in shift mode at fast         cells added  6388
+     hold  worst      4.6 ps  total        0.0 ps
+
+Setup repair at SS took 60 minutes and stopped at -78.5 ps, on the reader's
+port-choice paths that already failed at placement (-57.1 ps with ideal
+clocks). Hold at FF took 16,918 buffers, most of them on the clk_core to
+clk_half paths into the gearbox's beat registers, where clk_half arrives
+later than clk_core.
+
+3 Clock report after repair
+===========================
+
+The project's clock report (flow/clock_report.tcl, one corner per session)
+read the repaired tree database with parasitics estimated from placement.
+
+.. code-block:: text
+
+   SS  clock     registers      min     mean      max     skew    limit
+       clk_core      21991    314.7    343.0    378.5     63.8      350
+       clk_half       2563    385.6    396.2    414.5     28.9      420
+       clk_qtr          84    364.4    367.3    368.5      4.1      420
+   FF  clk_core      21991    211.7    232.6    267.5     55.9      350
+       clk_half       2563    252.0    264.7    292.5     40.5      420
+       clk_qtr          84    213.3    216.7    217.8      4.4      420
+
+   Crossing pairs, SS   clk_core to clk_half  12695 pairs   30.5 to 82.1 ps
+                        clk_half to clk_core  10962 pairs  -76.3 to -30.6 ps
+   Crossing pairs, FF   clk_core to clk_half  12695 pairs    9.8 to 59.5 ps
+                        clk_half to clk_core  10962 pairs  -68.1 to -16.3 ps
+
+   FAIL clk_core insertion 378.5 ps above 350 ps
+   FAIL 23 crossing register pairs with more than 80 ps of skew
+
+Every target holds at FF. At SS clk_half is within its 420 ps, the latest
+clk_core register is 28.5 ps over its 350 ps, and 23 of the 12,695
+clk_core to clk_half pairs exceed 80 ps by up to 2.1 ps. The core trunk
+(one BUFx2 of 31.5 ps) trades the two: without it clk_core would meet
+350 ps and the crossing pairs would reach about 112 ps. Against run cts1 the
+greatest crossing skew at SS fell from 133.3 to 82.1 ps and clk_half
+insertion from 508.2 to 414.5 ps.

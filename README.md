@@ -14,61 +14,88 @@ and the project's own OpenROAD stages after it.
 
 ![Placed layout of run main2: intake and aligner west, banks in four columns, queues along the north edge, reader around the banks, gearbox east](runs/main2_placed.png)
 
-**The design is not signed off.** It is placed at full size; clock trees,
-routing and the full sign-off run are not yet done on the landed RTL, and the
-open items below stand in `signoff/pending` or in this file.
+**The design is not signed off.** It is placed at full size with its clock
+trees built and repaired; the open items below stand in `signoff/pending` or
+in this file.
 
 ## Targets and results
 
 The customer's targets are listed below with the best figure measured on the
 landed repository and the run that gave it. Run records are in `runs/`.
+Figures of run main3 after the clock tree come from the RTL of commit
+06b0f95; the one change since (a default assignment in the read stream, with
+no change of function) reaches the layout at the next synthesis.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Receive throughput, x4 and x2 workloads | at least 128 bytes per cycle | 128.0 | bench, test=workload and test=workload_x2 |
-| Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open)** | bench, test=workload_x1 |
+| Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
-| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-57.1 ps (open)**; -20.6 ps on the previous reader netlist | main2; trial3 |
-| clk_half setup at SS, placed | within about 5% of 2.0 ns | +229.4 ps | main2 |
-| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +216.9 ps | main2 |
-| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed (open)** | main2 |
+| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-57.1 ps (open)**; -20.6 ps on the previous reader netlist | main2 and main3; trial3 |
+| clk_core setup at SS after the tree and its repair | met | **-78.5 ps (open)** | main3, placement parasitics |
+| clk_core setup at SS at global route | met | **-91.4 ps (open)** | main3, global-route parasitics |
+| clk_half setup at SS, placed | within about 5% of 2.0 ns | +229.4 ps | main2 and main3 |
+| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +216.9 ps | main2 and main3 |
+| Hold after the tree repair, SS and FF, func and shift | met | -1.1 ps at SS (func), +3.7 ps at FF; shift +4.9 and +4.6 ps | main3, placement parasitics |
+| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed (open)** | main2 and main3 |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
 | SLVT share | at most 25% of cells | 12.7% at synthesis, 8.2% placed | main2 |
 | Starting utilization | 48% | 47.4% | main2, floorplan check |
-| Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500) | main2, floorplan check |
-| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main2, floorplan check |
-| Global routing overflow after placement | none | none | main2 |
-| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main2 |
+| Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
+| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main3, floorplan check |
+| Global routing overflow | none | none after placement and at global route | main3 |
+| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main3 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **405.9 and 508.2 ps (open)** | cts1, first tree pass before repair |
-| Skew within a domain, SS and FF | at most 80 ps | 51.2 and 56.5 ps at most | cts1 |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **133.3 ps at SS, 88.6 ps at FF (open)** | cts1 |
-| Hold at FF, IR drop, DRC, LVS, routed timing | see the design specification, section 8 | **not yet measured on the full design** | |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **378.5 ps clk_core (open)**, 414.5 ps clk_half, 368.5 ps clk_qtr | main3, repaired tree, placement parasitics |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 267.5, 292.5 and 217.8 ps | main3, as above |
+| Skew within a domain, SS and FF | at most 80 ps | 63.8 ps at SS, 55.9 ps at FF at most | main3, as above |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **82.1 ps at SS, 23 of 30,989 pairs over (open)**; 59.5 ps at FF | main3, as above |
+| Routed timing, hold at FF, IR drop, DRC, LVS | see the design specification, section 8 | **not yet measured on the full design** | |
+
+## RTL freeze
+
+The RTL is frozen at commit 0782a56, with the outline of 180.900 x 271.350 um
+(core 178.74 x 269.19 um) that the first synthesis of the finished RTL gave
+at 48% starting utilization (47.4% measured by the floorplan check). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. From freeze on, CI runs the sign-off command's
+coverage and mutant checks as well. Both stand in `signoff/pending`, because
+each needs every bench run to pass and test=workload_x1 does not.
 
 ## Open items
 
 - The x1 workload with destination-chosen subports reaches 124.2 bytes per
-  cycle. Bank contention holds each read stream to about 29.5 of its 32 bytes
-  per cycle, request latency then holds back in-order release, and credits
-  stop. Load-balanced subports reach 128. Listed in `signoff/pending`.
-  Because that run fails, the sign-off command's coverage, mutant and
-  gate-level checks cannot start (each needs every run to pass), so they are
-  listed too.
+  cycle against 128 (listed in `signoff/pending`). A stream that has work
+  queued reads about 29 of its 32 bytes per cycle, because it loses bank
+  pairs to other streams and some reads land on a lane that is already
+  taken. In-order release then holds credits back. A queueing estimate with
+  the bench's traffic shows that 128 needs about 31 bytes per cycle per
+  stream. Three attempts on the reader reached at best 127.5 over 20 seeds
+  (125.9 at the bench's seed) and were not taken, because they lengthen the
+  arbitration path or add about 7,000 cells (runs/reader_x1.rst). Because
+  that run fails, the sign-off command's coverage, mutant and gate-level
+  checks cannot start (each needs every run to pass), so they are listed
+  too.
 - The block is 2.7 times the planned cell count. The gearbox (41,213 cells)
   and the rest of the reader (about 50,700) hold most of it, against 22,000
-  planned; the aligner has 18,719 and the release unit 11,956.
-- Placed clk_core slack is -57.1 ps at SS on the landed RTL (5.7% of the
-  period), in the reader's one-cycle port choice, which needs a register
-  stage (runs/main2.rst).
-- The clock trees miss their insertion targets by 56 ps (clk_core) and 88 ps
-  (clk_half) at SS, and crossing pairs reach 133 ps of skew (run cts1). The
-  divider path costs about 146 ps, and the targets were derived for a core of
-  about 25,900 um2 where this one is 48,115 um2.
-- Routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF) and the full
-  sign-off run have not run on the full design. The back-end scripts ran
-  end to end only on a reduced scratch netlist outside the repository, whose
-  figures are not results of this design.
+  planned; the aligner has 18,719 and the release unit 11,956. Hold repair at
+  FF added 16,918 buffers, most on the clk_core to clk_half paths into the
+  gearbox.
+- clk_core misses setup: -57.1 ps placed with ideal clocks, -78.5 ps after
+  the tree repair and -91.4 ps at global route, in the reader's one-cycle
+  port choice, which needs a register stage (runs/main2.rst, runs/main3.rst).
+  No ECO stage on the routed database exists yet.
+- At SS the latest clk_core register is 28.5 ps over its 350 ps insertion
+  limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
+  (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
+  were derived for a core of about 25,900 um2 where this one is 48,115 um2.
+- The timing models (`make views`) have no arcs for ports timed on clk_half
+  or clk_qtr, because OpenROAD's write_timing_model drops paths of clocks
+  generated on internal pins. The view stage stops with that count, so the
+  Liberty views are not handed off yet.
+- The routed database, GDS and the full sign-off run of run main3 are not
+  recorded yet.
 
 ## Checks of the project's own
 
@@ -125,8 +152,9 @@ The make targets are listed below.
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make finish` | Clock trees, routing, and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
-| `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml` and the project's own checks |
+| `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
 | `make ci` | The test command above |
 | `make clean` | Removes `build/kimzeyite_ing/` |
 
