@@ -128,3 +128,73 @@ clk_core to clk_half pairs exceed 80 ps by up to 2.1 ps. The core trunk
 350 ps and the crossing pairs would reach about 112 ps. Against run cts1 the
 greatest crossing skew at SS fell from 133.3 to 82.1 ps and clk_half
 insertion from 508.2 to 414.5 ps.
+
+4 Routing
+=========
+
+Routing ran on twelve threads with signals on M2 to M7. Global routing read
+no overflow on any layer.
+
+.. code-block:: text
+
+   Layer   Resource    Demand   Usage (%)   Overflow
+   M2        865995    436426      50.40%          0
+   M3       1232922    733071      59.46%          0
+   M4       1146687    345150      30.10%          0
+   M5       1157633    535695      46.28%          0
+   M6        953524    164360      17.24%          0
+   M7        901536    179258      19.88%          0
+
+   Global route, SS, global-route parasitics
+     setup   worst  -91.4 ps   total  -82685.1 ps
+
+Detailed routing took five iterations (47,291, 6,654, 4,742, 104 and 0
+violations), 63 minutes of a 92-minute stage, and 23.5 GB at its peak. It
+left 1,386,957 um of wire and 1,838,523 vias. Pin access ran twice, once
+ahead of global routing and once inside detailed routing, for about twelve
+minutes each.
+
+5 Clock report on the routed database
+=====================================
+
+The clock report read the routed database with parasitics extracted from
+its wires, one corner per session.
+
+.. code-block:: text
+
+   SS  clock     registers      min     mean      max     skew    limit
+       clk_core      21991    314.8    344.2    371.7     56.9      350
+       clk_half       2563    394.7    407.8    426.9     32.2      420
+       clk_qtr          84    355.2    361.4    363.4      8.2      420
+   FF  clk_core      21991    211.1    234.8    261.8     50.7      350
+       clk_half       2563    261.4    276.7    303.8     42.3      420
+       clk_qtr          84    207.4    214.1    216.3      8.9      420
+
+   Crossing pairs, SS   clk_core to clk_half  12695 pairs   42.9 to 95.0 ps
+                        clk_half to clk_core  10962 pairs  -84.4 to -42.5 ps
+   Crossing pairs, FF   clk_core to clk_half  12695 pairs   19.4 to 70.0 ps
+                        clk_half to clk_core  10962 pairs  -77.7 to -26.1 ps
+
+   SS  setup worst  -97.7 ps  total -58639.4 ps   hold worst  -11.1 ps
+   FF  setup worst  134.0 ps                      hold worst  -16.9 ps  total -693.9 ps
+
+   FAIL clk_core insertion 371.7 ps above 350 ps (SS)
+   FAIL clk_half insertion 426.9 ps above 420 ps (SS)
+   FAIL 908 crossing register pairs with more than 80 ps of skew (SS)
+   PASS every clock target at fast
+
+With extracted wires the latest clk_half register arrives 12 ps later at SS
+than the placement estimate that the tree stage balanced on, and the latest
+clk_core register 7 ps earlier, so the crossing skew grew from 82.1 to
+95.0 ps. The tables of every
+crossing pair are reports/clock_slow_crossings.rst and
+reports/clock_fast_crossings.rst with their CSV files.
+
+6 Hand-off views
+================
+
+The abstract LEF (43 s) and the SPEF of 178,380 nets (192 s) were written.
+The timing model at SS stopped after 384 s: 2,693 of 3,777 ports have no
+timing arc, every one of them timed on clk_half or clk_qtr, because
+write_timing_model leaves out clocks generated on internal pins. The Liberty
+views are therefore not written.

@@ -73,3 +73,13 @@ where the run reached the stage that measures them.
      - none
      - not run
      - 140,047, 48,115
+   * - main3
+     - RTL of 06b0f95, flow of 5239ad1; trees in SLVT, hold repaired in both
+       modes at SS and FF
+     - routed, GDS
+     - -97.7 (worst of all clocks, extracted)
+     - -58,639
+     - -11.1 at SS, -16.9 at FF (extracted)
+     - none
+     - 0 after detailed routing
+     - 176,805, 48,115

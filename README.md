@@ -12,11 +12,11 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Placed layout of run main2: intake and aligner west, banks in four columns, queues along the north edge, reader around the banks, gearbox east](runs/main2_placed.png)
+![Routed layout of run main3: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main3_routed.png)
 
-**The design is not signed off.** It is placed at full size with its clock
-trees built and repaired; the open items below stand in `signoff/pending` or
-in this file.
+**The design is not signed off.** It is routed at full size (run main3), with
+a GDS, and misses setup, hold and some clock targets at SS; the open items
+below stand in `signoff/pending` or in this file.
 
 ## Targets and results
 
@@ -32,25 +32,24 @@ no change of function) reaches the layout at the next synthesis.
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-57.1 ps (open)**; -20.6 ps on the previous reader netlist | main2 and main3; trial3 |
-| clk_core setup at SS after the tree and its repair | met | **-78.5 ps (open)** | main3, placement parasitics |
-| clk_core setup at SS at global route | met | **-91.4 ps (open)** | main3, global-route parasitics |
+| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route | main3, clock report |
 | clk_half setup at SS, placed | within about 5% of 2.0 ns | +229.4 ps | main2 and main3 |
 | clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +216.9 ps | main2 and main3 |
-| Hold after the tree repair, SS and FF, func and shift | met | -1.1 ps at SS (func), +3.7 ps at FF; shift +4.9 and +4.6 ps | main3, placement parasitics |
-| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed (open)** | main2 and main3 |
+| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)** | main3, clock report |
+| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed, 176,805 routed (open)** | main3 |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.2% placed | main2 |
-| Starting utilization | 48% | 47.4% | main2, floorplan check |
+| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.6% routed | main3, scripts/slvt_share.py |
+| Starting utilization | 48% | 47.4% (59.7% routed) | main3, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
 | Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main3, floorplan check |
 | Global routing overflow | none | none after placement and at global route | main3 |
 | Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main3 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **378.5 ps clk_core (open)**, 414.5 ps clk_half, 368.5 ps clk_qtr | main3, repaired tree, placement parasitics |
-| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 267.5, 292.5 and 217.8 ps | main3, as above |
-| Skew within a domain, SS and FF | at most 80 ps | 63.8 ps at SS, 55.9 ps at FF at most | main3, as above |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **82.1 ps at SS, 23 of 30,989 pairs over (open)**; 59.5 ps at FF | main3, as above |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr | main3, routed, extracted |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 261.8, 303.8 and 216.3 ps | main3, routed, extracted |
+| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most | main3, routed, extracted |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF | main3, routed, extracted |
 | Routed timing, hold at FF, IR drop, DRC, LVS | see the design specification, section 8 | **not yet measured on the full design** | |
 
 ## RTL freeze
@@ -94,8 +93,9 @@ each needs every bench run to pass and test=workload_x1 does not.
   or clk_qtr, because OpenROAD's write_timing_model drops paths of clocks
   generated on internal pins. The view stage stops with that count, so the
   Liberty views are not handed off yet.
-- The routed database, GDS and the full sign-off run of run main3 are not
-  recorded yet.
+- The full sign-off run on run main3's routed database was still running when
+  this file was written; its results are recorded in runs/main3.rst where
+  they are in.
 
 ## Checks of the project's own
 
@@ -111,7 +111,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
 | `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | four extra buffers ahead of one clk_half leaf buffer |
-| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains of the placed netlist, every scan_out bit checked against its chain's length and inversion; passes on run main2's database (3,402 shift cycles, about 8 minutes) | a chain list with one length off by one, and a netlist with one chain broken |
+| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on run main3's routed netlist (3,402 shift cycles, 34 minutes) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 ## Tools
 
