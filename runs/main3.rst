@@ -198,3 +198,51 @@ The timing model at SS stopped after 384 s: 2,693 of 3,777 ports have no
 timing arc, every one of them timed on clk_half or clk_qtr, because
 write_timing_model leaves out clocks generated on internal pins. The Liberty
 views are therefore not written.
+
+7 Sign-off run
+==============
+
+The sign-off command ran every check of signoff/kimzeyite_ing.toml on the
+routed database, in both modes at SS, TT and FF, on ten cores. Its lines
+read as follows where they had reported when this record was written.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, placement, lvs,
+         parasitics, corners
+   N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+   OPEN  bench, coverage, mutants (test=workload_x1 at 124.2 bytes per cycle)
+   FAIL  gatesim      22 of 24 items passed, 3043 s
+         fail synth/test=workload_x1, final/test=workload_x1
+   FAIL  drc          3 of 4 items passed, 3311 s
+         fail rule/V1.S.3: 167 of 'Min. corner-to-corner spacing between
+         two V1 instances' ... stock blocks have none
+         note: the deck ran on 107 of the die's 532 windows
+   FAIL  rtl          4 of 6 items passed, 3381 s
+         fail registers: 2876 of 24704 registers' next states differ
+         fail macros: 140 of 2912 macro inputs differ
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 104 pins over; worst .../SE 0.3908 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.097657 ns, 2257 of 50966 endpoints miss
+         fail hold/func/SS: -0.011093 ns, 5 endpoints
+         fail hold/func/FF: -0.016855 ns, 152 endpoints
+         fail hold/shift/SS: -0.036551 ns, 4 endpoints
+         fail hold/shift/FF: -0.024973 ns, 1397 endpoints
+
+Every bench run but workload_x1 passes on the synthesized and the final
+netlist from all four starts, and the final netlist is proved equal to the
+synthesized one. The rtl check still fails after the loop in the read
+stream was removed (probes on the first tree database gave 2,883 registers
+before and 2,880 after), so the loop was not its cause. It cannot pair 295 RTL
+registers that synthesis merged, and the registers it reports lie behind
+them. Each miss stands in signoff/pending.
+
+8 Not checked
+=============
+
+The remaining checks of the run (among them clocks, power, ir, grid,
+routing and the constraint audits) had not reported when this record was
+written. No ECO ran on the routed database, so the setup, hold and slew
+misses above are those of the routing stage. make signoff was not run end
+to end from a clean checkout; the stages ran one by one in the build folder.

@@ -50,7 +50,9 @@ no change of function) reaches the layout at the next synthesis.
 | Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 261.8, 303.8 and 216.3 ps | main3, routed, extracted |
 | Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most | main3, routed, extracted |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF | main3, routed, extracted |
-| Routed timing, hold at FF, IR drop, DRC, LVS | see the design specification, section 8 | **not yet measured on the full design** | |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)** | main3, sign-off run |
+| DRC | no class of error beyond a stock block's | **167 V1.S.3 markers in 107 of 532 windows (open)** | main3, sign-off run |
+| LVS, placement, equivalence, crossings, structure | pass | pass | main3, sign-off run |
 
 ## RTL freeze
 
@@ -93,9 +95,16 @@ each needs every bench run to pass and test=workload_x1 does not.
   or clk_qtr, because OpenROAD's write_timing_model drops paths of clocks
   generated on internal pins. The view stage stops with that count, so the
   Liberty views are not handed off yet.
-- The full sign-off run on run main3's routed database was still running when
-  this file was written; its results are recorded in runs/main3.rst where
-  they are in.
+- The sign-off run on run main3's routed database (runs/main3.rst, section
+  7) fails gatesim and the bench-based checks on workload_x1, DRC on 167
+  V1.S.3 markers, the rtl check on 2,876 registers that it cannot pair with
+  the RTL (equivalence with the synthesized netlist passes), slew on the scan
+  enable pins (up to 0.42 ns against 0.32 ns), setup at SS in func mode and
+  hold in both modes. Each miss stands in `signoff/pending`. Its clocks,
+  power, IR-drop, grid, routing and constraint-audit checks had not reported
+  when this file was written.
+- There is no ECO stage on the routed database yet, and `make signoff` has
+  not been run end to end from a clean checkout.
 
 ## Checks of the project's own
 
