@@ -15,6 +15,7 @@ module ing_clocks (
   output logic       qtr_clk,
   output logic       core_rst,
   output logic       half_rst,
+  output logic       half_rst_core,
   output logic       half_pin_rst,
   output logic       qtr_rst,
   output logic [1:0] core_phase,
@@ -156,9 +157,23 @@ module ing_clocks (
     qtr_rst_q <= ~qtr_sync_n | core_rst_q;
   end
 
-  assign core_rst     = core_rst_q;
-  assign half_rst     = half_rst_q;
-  assign half_pin_rst = half_pin_rst_q;
-  assign qtr_rst      = qtr_rst_q;
+  // A clk_core copy of half_rst for the reader's flush. It loads the same
+  // value at the clk_core edges that are also clk_half edges (the phase copy
+  // goes from odd to even), so it equals half_rst in every cycle but
+  // launches from the clk_core tree, which is earlier than the clk_half
+  // tree. A phase load comes only with core_rst set, which flushes anyway.
+  logic half_rst_core_q;
+
+  always_ff @(posedge core_clk) begin
+    if (phase_load || core_phase_q[0]) begin
+      half_rst_core_q <= ~half_sync_n | core_rst_q;
+    end
+  end
+
+  assign core_rst      = core_rst_q;
+  assign half_rst      = half_rst_q;
+  assign half_rst_core = half_rst_core_q;
+  assign half_pin_rst  = half_pin_rst_q;
+  assign qtr_rst       = qtr_rst_q;
 
 endmodule

@@ -6,14 +6,12 @@ module ing_read_arbiter (
   input  logic                       clk,
   input  logic                       flush,
 
-  // offers, [stream] then [pair]
+  // offers, [stream] then [pair][level]
   input  logic [7:0][7:0]            offer_levels [4],
-  output logic [7:0][7:0]            pair_level,
-  output logic [7:0]                 won          [4],
-  input  logic [7:0][6:0]            offer_row    [4],
-  input  logic [7:0][1:0]            offer_lane   [4],
-  input  logic [7:0][1:0]            offer_beat   [4],
-  input  logic [7:0]                 offer_second [4],
+  input  logic [7:0][7:0][6:0]       offer_row    [4],
+  input  logic [7:0][7:0][1:0]       offer_lane   [4],
+  input  logic [3:0][1:0]            offer_beat   [4],   // [stream][rank]
+  output logic [7:0][7:0]            won          [4],
 
   // banks
   output logic [15:0]                bank_rd_en,
@@ -27,68 +25,87 @@ module ing_read_arbiter (
 
   // ---------------------------------------------------------------- arbitration per pair
   // The lowest level wins. Streams at that level take turns from the pair's
-  // pointer.
+  // pointer. The first stream in turn order is found at every level while the
+  // lowest level is found, and the two are combined last. The wide ORs are
+  // written as reductions, which synthesis reads as balanced trees, where a
+  // loop that accumulates reads as a chain.
   logic [1:0] pointer_q    [8];
   logic [7:0] grant;
+  logic [7:0] open_level   [8];      // [pair], level with none below
+  logic [7:0] first_at     [8][4];   // [pair][stream], level
   logic [3:0] winner       [8];
   logic [6:0] grant_row    [8];
   logic [1:0] grant_stream [8];
   logic [1:0] grant_lane   [8];
   logic [1:0] grant_beat   [8];
-  logic [7:0] grant_second;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [7:0] any_level;
-      logic [7:0] best;
-      logic [3:0] at_best;
-      any_level = '0;
-      for (int n = 0; n < 4; n++) begin
-        any_level = any_level | offer_levels[n][p];
-      end
-      best          = any_level & ~(any_level - 8'd1);
-      pair_level[p] = best;
-      for (int n = 0; n < 4; n++) begin
-        at_best[n] = |(offer_levels[n][p] & best);
+      any_level = offer_levels[0][p] | offer_levels[1][p] | offer_levels[2][p] | offer_levels[3][p];
+      grant[p]  = |any_level;
+
+      // lowest level
+      for (int l = 0; l < 8; l++) begin
+        open_level[p][l] = ~|(any_level & ((8'd1 << l) - 8'd1));
       end
 
       // turn order from the pointer
       for (int n = 0; n < 4; n++) begin
-        logic ahead;
-        ahead = 1'b0;
+        logic [7:0] ahead;
+        ahead = '0;
         for (int m = 0; m < 4; m++) begin
           if (m != n && (2'(m) - pointer_q[p]) < (2'(n) - pointer_q[p])) begin
-            ahead = ahead | at_best[m];
+            ahead = ahead | offer_levels[m][p];
           end
         end
-        winner[p][n] = at_best[n] & ~ahead;
+        first_at[p][n] = offer_levels[n][p] & ~ahead;
       end
 
-      grant[p]        = |at_best;
+      for (int n = 0; n < 4; n++) begin
+        won[n][p]    = first_at[p][n] & open_level[p];
+        winner[p][n] = |won[n][p];
+      end
       grant_stream[p] = {winner[p][2] | winner[p][3], winner[p][1] | winner[p][3]};
     end
   end
 
   // ---------------------------------------------------------------- winning slot per pair
+  // slot of the first stream per level
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      grant_row[p]    = '0;
-      grant_lane[p]   = '0;
-      grant_beat[p]   = '0;
-      grant_second[p] = 1'b0;
-      for (int n = 0; n < 4; n++) begin
-        grant_row[p]    = grant_row[p]    | ({7{winner[p][n]}} & offer_row[n][p]);
-        grant_lane[p]   = grant_lane[p]   | ({2{winner[p][n]}} & offer_lane[n][p]);
-        grant_beat[p]   = grant_beat[p]   | ({2{winner[p][n]}} & offer_beat[n][p]);
-        grant_second[p] = grant_second[p] | (winner[p][n] & offer_second[n][p]);
+      logic [7:0][6:0] level_row;
+      logic [7:0][1:0] level_lane;
+      logic [7:0][1:0] level_beat;
+      for (int l = 0; l < 8; l++) begin
+        logic [3:0][6:0] row_terms;
+        logic [3:0][1:0] lane_terms;
+        logic [3:0][1:0] beat_terms;
+        for (int n = 0; n < 4; n++) begin
+          row_terms[n]  = {7{first_at[p][n][l]}} & offer_row[n][p][l];
+          lane_terms[n] = {2{first_at[p][n][l]}} & offer_lane[n][p][l];
+          beat_terms[n] = {2{first_at[p][n][l]}} & offer_beat[n][l % 4];
+        end
+        level_row[l]  = row_terms[0]  | row_terms[1]  | row_terms[2]  | row_terms[3];
+        level_lane[l] = lane_terms[0] | lane_terms[1] | lane_terms[2] | lane_terms[3];
+        level_beat[l] = beat_terms[0] | beat_terms[1] | beat_terms[2] | beat_terms[3];
       end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      for (int p = 0; p < 8; p++) begin
-        won[n][p] = winner[p][n];
+      for (int b = 0; b < 7; b++) begin
+        logic [7:0] terms;
+        for (int l = 0; l < 8; l++) begin
+          terms[l] = open_level[p][l] & level_row[l][b];
+        end
+        grant_row[p][b] = |terms;
+      end
+      for (int b = 0; b < 2; b++) begin
+        logic [7:0] lane_terms;
+        logic [7:0] beat_terms;
+        for (int l = 0; l < 8; l++) begin
+          lane_terms[l] = open_level[p][l] & level_lane[l][b];
+          beat_terms[l] = open_level[p][l] & level_beat[l][b];
+        end
+        grant_lane[p][b] = |lane_terms;
+        grant_beat[p][b] = |beat_terms;
       end
     end
   end
@@ -102,15 +119,24 @@ module ing_read_arbiter (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      first_won[n] = '0;
-      for (int p = 0; p < 8; p++) begin
-        first_won[n] = first_won[n] | ({4{winner[p][n] & ~offer_second[n][p]}} & (4'b0001 << offer_lane[n][p]));
+      for (int j = 0; j < 4; j++) begin
+        logic [31:0] terms;
+        for (int p = 0; p < 8; p++) begin
+          for (int l = 0; l < 4; l++) begin
+            terms[4*p + l] = won[n][p][l] & (offer_lane[n][p][l] == 2'(j));
+          end
+        end
+        first_won[n][j] = |terms;
       end
     end
     for (int p = 0; p < 8; p++) begin
-      logic [3:0] lanes;
-      lanes        = first_won[grant_stream[p]];
-      void_read[p] = grant_second[p] & lanes[grant_lane[p]];
+      logic [15:0] terms;
+      for (int n = 0; n < 4; n++) begin
+        for (int l = 4; l < 8; l++) begin
+          terms[4*n + l - 4] = won[n][p][l] & first_won[n][offer_lane[n][p][l]];
+        end
+      end
+      void_read[p] = |terms;
     end
   end
 

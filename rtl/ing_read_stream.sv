@@ -26,14 +26,12 @@ module ing_read_stream
   input  logic                  pick_go,
   output logic [3:0][4:0]       port_load,
 
-  // read offers, per bank pair
+  // read offers, per bank pair and level
   output logic [7:0][7:0]       offer_levels,
-  input  logic [7:0][7:0]       pair_level,
-  input  logic [7:0]            won,
-  output logic [7:0][6:0]       offer_row,
-  output logic [7:0][1:0]       offer_lane,
-  output logic [7:0][1:0]       offer_beat,
-  output logic [7:0]            offer_second,
+  output logic [7:0][7:0][6:0]  offer_row,
+  output logic [7:0][7:0][1:0]  offer_lane,
+  output logic [3:0][1:0]       offer_beat,
+  input  logic [7:0][7:0]       won,
 
   // read data arriving, per lane
   input  logic [3:0]            land_valid,
@@ -95,6 +93,14 @@ module ing_read_stream
     ring_step = {row + {4'd0, carry}, next_pair};
   endfunction
 
+  function automatic logic [3:0] rank_turned(input logic [3:0] ranks, input logic step);
+    rank_turned = step ? {ranks[0], ranks[3:1]} : ranks;
+  endfunction
+
+  function automatic logic [3:0] lowest(input logic [3:0] ranks);
+    lowest = ranks & ~(ranks - 4'd1);
+  endfunction
+
   function automatic logic [4:0] count_ones(input logic [15:0] bits);
     logic [7:0][1:0] twos;
     logic [3:0][2:0] fours;
@@ -114,13 +120,18 @@ module ing_read_stream
   // ---------------------------------------------------------------- state
   // Slots are {beat, lane}, four beats of four lanes. The waiting bits, pairs
   // and rows are also kept in rank order, rank 0 being the beat nearest the
-  // output, so that the arbitration loop starts from registers.
+  // output, so that the arbitration loop starts from registers. For the same
+  // reason the nearest two waiting ranks of each lane and the pairs are also
+  // kept one-hot.
   logic [15:0][1:0]     slot_state_q;
   logic [15:0]          slot_lap_q;
   logic [15:0][1:0]     slot_record_q;
   logic [15:0]          slot_sop_q;
   logic [3:0]           wait_rank_q [4];      // [lane], rank
+  logic [3:0]           first_hot_q  [4];     // [lane], rank
+  logic [3:0]           second_hot_q [4];
   logic [2:0]           pair_rank_q [4][4];   // [rank][lane]
+  logic [7:0]           pair_hot_q  [4][4];   // [rank][lane], one-hot pair
   logic [6:0]           row_rank_q  [4][4];   // [rank][lane]
   logic [1:0]           rank_start_q;
   logic [15:0]          issued_q;
@@ -286,121 +297,72 @@ module ing_read_stream
 
   // ---------------------------------------------------------------- read offers
   // Each lane offers its two waiting positions nearest the output. The level
-  // of a candidate is its rank, plus four for the second one.
-  logic [7:0]           pair_hot    [4][4];   // [rank][lane]
-  logic [3:0]           first_hot   [4];      // [lane], rank
-  logic [3:0]           second_hot  [4];
-  logic [7:0]           first_pair  [4];      // [lane], one-hot pair
-  logic [7:0]           second_pair [4];
-  logic [6:0]           first_row   [4];
-  logic [6:0]           second_row  [4];
-  logic [7:0]           levels      [8];      // [pair]
+  // of a candidate is its rank, plus four for the second one. The row and lane
+  // are offered for every level of every pair, all from registers, so that
+  // the arbiter selects them in parallel with its own choice of the level.
+  logic [3:0]           level_hit  [8][8];   // [pair][level], lane
+  logic [3:0]           level_lane [8][8];
 
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int j = 0; j < 4; j++) begin
-        pair_hot[r][j] = 8'b1 << pair_rank_q[r][j];
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      logic [3:0] rest;
-      first_hot[j]  = wait_rank_q[j] & ~(wait_rank_q[j] - 4'd1);
-      rest          = wait_rank_q[j] & ~first_hot[j];
-      second_hot[j] = SECONDS ? (rest & ~(rest - 4'd1)) : 4'd0;
-      first_pair[j]  = '0;
-      second_pair[j] = '0;
-      first_row[j]   = '0;
-      second_row[j]  = '0;
-      for (int r = 0; r < 4; r++) begin
-        first_pair[j]  = first_pair[j]  | ({8{first_hot[j][r]}}  & pair_hot[r][j]);
-        second_pair[j] = second_pair[j] | ({8{second_hot[j][r]}} & pair_hot[r][j]);
-        first_row[j]   = first_row[j]   | ({7{first_hot[j][r]}}  & row_rank_q[r][j]);
-        second_row[j]  = second_row[j]  | ({7{second_hot[j][r]}} & row_rank_q[r][j]);
-      end
-    end
-  end
-
+  // lowest lane per level
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      levels[p] = '0;
       for (int r = 0; r < 4; r++) begin
         for (int j = 0; j < 4; j++) begin
-          logic [7:0] hot;
-          hot          = pair_hot[r][j];
-          levels[p][r]     = levels[p][r]     | (first_hot[j][r]  & hot[p]);
-          levels[p][r + 4] = levels[p][r + 4] | (second_hot[j][r] & hot[p]);
+          level_hit[p][r][j]     = first_hot_q[j][r]  & pair_hot_q[r][j][p];
+          level_hit[p][r + 4][j] = second_hot_q[j][r] & pair_hot_q[r][j][p];
+        end
+      end
+      for (int l = 0; l < 8; l++) begin
+        level_lane[p][l]   = level_hit[p][l] & ~(level_hit[p][l] - 4'd1);
+        offer_levels[p][l] = |level_hit[p][l];
+        offer_lane[p][l]   = {level_lane[p][l][2] | level_lane[p][l][3], level_lane[p][l][1] | level_lane[p][l][3]};
+        offer_row[p][l]    = '0;
+        for (int j = 0; j < 4; j++) begin
+          offer_row[p][l] = offer_row[p][l] | ({7{level_lane[p][l][j]}} & row_rank_q[l % 4][j]);
         end
       end
     end
-  end
-
-  for (genvar p = 0; p < 8; p++) begin : g_offer
-    assign offer_levels[p] = levels[p];
-  end
-
-  // ---------------------------------------------------------------- slot at the winning level
-  // The arbiter returns the winning level of each pair. The lowest lane with
-  // a candidate at that level is this stream's slot for the pair.
-  logic [3:0]           level_lane [8];
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      logic [3:0] lane_hit;
-      logic [3:0] at_rank;
-      logic [7:0] level;
-      level = pair_level[p];
-      for (int j = 0; j < 4; j++) begin
-        lane_hit[j] = (first_pair[j][p]  & (|(level[3:0] & first_hot[j])))
-                    | (second_pair[j][p] & (|(level[7:4] & second_hot[j])));
-      end
-      level_lane[p]   = lane_hit & ~(lane_hit - 4'd1);
-      offer_second[p] = |level[7:4];
-      offer_lane[p]   = {level_lane[p][2] | level_lane[p][3], level_lane[p][1] | level_lane[p][3]};
-      at_rank         = level[3:0] | level[7:4];
-      offer_beat[p]   = '0;
-      offer_row[p]    = '0;
-      for (int r = 0; r < 4; r++) begin
-        offer_beat[p] = offer_beat[p] | ({2{at_rank[r]}} & 2'(rank_start_q + 2'(r)));
-      end
-      for (int j = 0; j < 4; j++) begin
-        offer_row[p] = offer_row[p] | ({7{level_lane[p][j]}} & (offer_second[p] ? second_row[j] : first_row[j]));
-      end
+    for (int r = 0; r < 4; r++) begin
+      offer_beat[r] = rank_start_q + 2'(r);
     end
   end
 
+  // ---------------------------------------------------------------- won candidates
+  // The arbiter returns the winning level of each pair that this stream won.
   // A lane lands one segment per cycle. When it wins with both candidates,
   // the arbiter drops the data of the second read, so that slot stays
   // waiting.
-  logic [3:0]           first_won;
-  logic [3:0]           won_rank [4];   // [lane], rank
+  logic [3:0]           first_won;    // lane
+  logic [3:0]           second_won;
+  logic [3:0]           first_beat  [4];   // [lane], beat
+  logic [3:0]           second_beat [4];
   logic [15:0]          issued;
 
+  // The wide ORs are written as reductions, which synthesis reads as
+  // balanced trees, where a loop that accumulates reads as a chain.
   always_comb begin
-    first_won = '0;
-    for (int p = 0; p < 8; p++) begin
-      first_won = first_won | ({4{won[p] & ~offer_second[p]}} & level_lane[p]);
-    end
     for (int j = 0; j < 4; j++) begin
-      for (int r = 0; r < 4; r++) begin
-        logic by_first;
-        logic by_second;
-        by_first  = 1'b0;
-        by_second = 1'b0;
-        for (int p = 0; p < 8; p++) begin
-          logic [7:0] level;
-          level     = pair_level[p];
-          by_first  = by_first  | (won[p] & level_lane[p][j] & level[r]);
-          by_second = by_second | (won[p] & level_lane[p][j] & level[r + 4]);
+      logic [31:0] by_first;
+      logic [31:0] by_second;
+      for (int p = 0; p < 8; p++) begin
+        for (int r = 0; r < 4; r++) begin
+          by_first[4*p + r]  = won[p][r]     & level_lane[p][r][j];
+          by_second[4*p + r] = won[p][r + 4] & level_lane[p][r + 4][j];
         end
-        won_rank[j][r] = by_first | (by_second & ~first_won[j]);
       end
+      first_won[j]  = |by_first;
+      second_won[j] = |by_second;
     end
-    // Every bit is written below, but through a variable index, which reads
-    // as a loop from issued to itself without this default.
-    issued = '0;
-    for (int r = 0; r < 4; r++) begin
-      for (int j = 0; j < 4; j++) begin
-        issued[{2'(rank_start_q + 2'(r)), 2'(j)}] = won_rank[j][r];
+  end
+
+  // issued slots in beat order
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        first_beat[j][b]  = first_hot_q[j][2'(2'(b) - rank_start_q)];
+        second_beat[j][b] = second_hot_q[j][2'(2'(b) - rank_start_q)];
+        issued[4*b + j]   = (first_won[j] & first_beat[j][b])
+                          | (second_won[j] & ~first_won[j] & second_beat[j][b]);
       end
     end
   end
@@ -523,13 +485,18 @@ module ing_read_stream
   // logic off the select of the rank-ordered registers. Each cycle those
   // registers take this cycle's changes and turn by one when told to.
   logic                 rank_turn_q;
-  logic [3:0]           wait_now [4];
+  logic [3:0]           wait_set         [4];   // [lane], rank
+  logic [3:0]           wait_kept        [4];   // nothing won
+  logic [3:0]           wait_less_first  [4];
+  logic [3:0]           wait_less_second [4];
+  logic [3:0]           first_next       [4];
+  logic [3:0]           second_next      [4];
   logic [2:0]           pair_now [4][4];
   logic [6:0]           row_now  [4][4];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      wait_now[j] = wait_rank_q[j] & ~won_rank[j];
+      wait_set[j] = '0;
       for (int r = 0; r < 4; r++) begin
         pair_now[r][j] = pair_rank_q[r][j];
         row_now[r][j]  = row_rank_q[r][j];
@@ -537,14 +504,43 @@ module ing_read_stream
     end
     for (int i = 0; i < 4; i++) begin
       if (lay_en[i]) begin
-        wait_now[lay_slot[i][1:0]][lay_rank[i]] = 1'b1;
+        wait_set[lay_slot[i][1:0]][lay_rank[i]] = 1'b1;
         pair_now[lay_rank[i]][lay_slot[i][1:0]] = lay_pair[i];
         row_now[lay_rank[i]][lay_slot[i][1:0]]  = lay_row[i];
       end
     end
     for (int j = 0; j < 4; j++) begin
       if (land_valid[j] && !land_ok[j]) begin
-        wait_now[j][2'(land_beat[j] - rank_start_q)] = 1'b1;
+        wait_set[j][2'(land_beat[j] - rank_start_q)] = 1'b1;
+      end
+    end
+  end
+
+  // The next waiting bits and their nearest two ranks are found for each
+  // outcome of the lane before the won bits arrive, which then only select.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [3:0] kept_lowest;
+      logic [3:0] less_first_lowest;
+      logic [3:0] less_second_lowest;
+      wait_kept[j]        = rank_turned(wait_rank_q[j] | wait_set[j], rank_turn_q);
+      wait_less_first[j]  = rank_turned((wait_rank_q[j] & ~first_hot_q[j]) | wait_set[j], rank_turn_q);
+      wait_less_second[j] = rank_turned((wait_rank_q[j] & ~second_hot_q[j]) | wait_set[j], rank_turn_q);
+      kept_lowest         = lowest(wait_kept[j]);
+      less_first_lowest   = lowest(wait_less_first[j]);
+      less_second_lowest  = lowest(wait_less_second[j]);
+      if (first_won[j]) begin
+        first_next[j]  = less_first_lowest;
+        second_next[j] = lowest(wait_less_first[j] & ~less_first_lowest);
+      end else if (second_won[j]) begin
+        first_next[j]  = less_second_lowest;
+        second_next[j] = lowest(wait_less_second[j] & ~less_second_lowest);
+      end else begin
+        first_next[j]  = kept_lowest;
+        second_next[j] = lowest(wait_kept[j] & ~kept_lowest);
+      end
+      if (!SECONDS) begin
+        second_next[j] = 4'd0;
       end
     end
   end
@@ -552,14 +548,24 @@ module ing_read_stream
   always_ff @(posedge clk) begin
     if (flush) begin
       for (int j = 0; j < 4; j++) begin
-        wait_rank_q[j] <= '0;
+        wait_rank_q[j]  <= '0;
+        first_hot_q[j]  <= '0;
+        second_hot_q[j] <= '0;
       end
       rank_start_q <= 2'd0;
       rank_turn_q  <= 1'b0;
       issued_q     <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        wait_rank_q[j] <= rank_turn_q ? {wait_now[j][0], wait_now[j][3:1]} : wait_now[j];
+        if (first_won[j]) begin
+          wait_rank_q[j] <= wait_less_first[j];
+        end else if (second_won[j]) begin
+          wait_rank_q[j] <= wait_less_second[j];
+        end else begin
+          wait_rank_q[j] <= wait_kept[j];
+        end
+        first_hot_q[j]  <= first_next[j];
+        second_hot_q[j] <= second_next[j];
       end
       rank_start_q <= rank_start_q + {1'b0, rank_turn_q};
       rank_turn_q  <= present_update & (present_full | present_part);
@@ -571,6 +577,7 @@ module ing_read_stream
     for (int r = 0; r < 4; r++) begin
       for (int j = 0; j < 4; j++) begin
         pair_rank_q[r][j] <= rank_turn_q ? pair_now[(r + 1) % 4][j] : pair_now[r][j];
+        pair_hot_q[r][j]  <= 8'b1 << (rank_turn_q ? pair_now[(r + 1) % 4][j] : pair_now[r][j]);
         row_rank_q[r][j]  <= rank_turn_q ? row_now[(r + 1) % 4][j]  : row_now[r][j];
       end
     end

@@ -9,6 +9,7 @@ module ing_reader
   input  logic                       half_clk,
   input  logic                       core_rst,
   input  logic                       half_rst,
+  input  logic                       half_rst_core,
   input  logic                       scan_en,
   input  logic [1:0]                 core_phase,
   input  logic [1:0]                 cfg_bifurcation,
@@ -44,7 +45,7 @@ module ing_reader
   logic       phase_first;
   logic [1:0] bifurcation_q;
 
-  assign flush       = core_rst | half_rst;
+  assign flush       = core_rst | half_rst_core;
   assign phase_first = ~core_phase[0];
 
   // The setting changes only while the block is idle, so a local copy one
@@ -218,12 +219,10 @@ module ing_reader
 
   // ---------------------------------------------------------------- streams
   logic [7:0][7:0]       offer_levels [4];
-  logic [7:0][7:0]       pair_level;
-  logic [7:0][6:0]       offer_row    [4];
-  logic [7:0][1:0]       offer_lane   [4];
-  logic [7:0][1:0]       offer_beat   [4];
-  logic [7:0]            offer_second [4];
-  logic [7:0]            won          [4];
+  logic [7:0][7:0][6:0]  offer_row    [4];
+  logic [7:0][7:0][1:0]  offer_lane   [4];
+  logic [3:0][1:0]       offer_beat   [4];
+  logic [7:0][7:0]       won          [4];
   logic [3:0]            land_valid   [4];
   logic [3:0][1:0]       land_beat    [4];
   logic [3:0][7:0]       land_pair    [4];
@@ -252,12 +251,10 @@ module ing_reader
       .pick_go         (pick_go[n]),
       .port_load       (port_load[n]),
       .offer_levels    (offer_levels[n]),
-      .pair_level      (pair_level),
-      .won             (won[n]),
       .offer_row       (offer_row[n]),
       .offer_lane      (offer_lane[n]),
       .offer_beat      (offer_beat[n]),
-      .offer_second    (offer_second[n]),
+      .won             (won[n]),
       .land_valid      (land_valid[n]),
       .land_beat       (land_beat[n]),
       .land_enable     (land_enable[n]),
@@ -281,12 +278,10 @@ module ing_reader
     .clk          (core_clk),
     .flush        (flush),
     .offer_levels (offer_levels),
-    .pair_level   (pair_level),
-    .won          (won),
     .offer_row    (offer_row),
     .offer_lane   (offer_lane),
     .offer_beat   (offer_beat),
-    .offer_second (offer_second),
+    .won          (won),
     .bank_rd_en   (bank_rd_en),
     .bank_rd_row  (bank_rd_row),
     .land_valid   (land_valid),

@@ -86,6 +86,7 @@ module kimzeyite_ing #(
   logic        qtr_clk;
   logic        core_rst;
   logic        half_rst;
+  logic        half_rst_core;
   logic        half_pin_rst;
   logic        qtr_rst;
   logic [1:0]  core_phase;
@@ -104,6 +105,7 @@ module kimzeyite_ing #(
     .qtr_clk     (qtr_clk),
     .core_rst    (core_rst),
     .half_rst    (half_rst),
+    .half_rst_core (half_rst_core),
     .half_pin_rst(half_pin_rst),
     .qtr_rst     (qtr_rst),
     .core_phase  (core_phase),
@@ -237,6 +239,7 @@ module kimzeyite_ing #(
     .half_clk        (half_clk),
     .core_rst        (core_rst),
     .half_rst        (half_rst),
+    .half_rst_core   (half_rst_core),
     .scan_en         (scan_en),
     .core_phase      (core_phase),
     .cfg_bifurcation (cfg_bifurcation),
