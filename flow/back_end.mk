@@ -18,10 +18,10 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
 # Thread counts are pinned: four for every stage and twelve for routing,
-# which route.tcl sets itself.
+# which route.tcl and the ECO's route pass set themselves.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: scan-stitch cts route finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
+.PHONY: scan-stitch cts route eco finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
 
 # ---------------------------------------------------------------- content stamps
 # As in the root Makefile: a stamp holds the checksums of a stage's inputs
@@ -69,9 +69,20 @@ $(eval $(call back_end_stage,5_route,flow/route.tcl,$(RESULTS)/4_cts.odb $(FUNC_
 
 route: $(RESULTS)/5_route.odb
 
+# ---------------------------------------------------------------- ECO
+# Repair on the routed database, one session per mode and corner, then one
+# session that cuts the rail V1 arrays and routes the block again.
+$(eval $(call back_end_stage,5_3_eco_func_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_route.odb $(FUNC_SDC),ECO_PASS=func_slow))
+$(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
+$(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_4_eco_func_fast.odb $(SHIFT_SDC),ECO_PASS=shift_slow))
+$(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
+$(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))
+
+eco: $(RESULTS)/5_eco.odb
+
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_route.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_eco.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 

@@ -83,3 +83,22 @@ where the run reached the stage that measures them.
      - none
      - 0 after detailed routing
      - 176,805, 48,115
+   * - main3e
+     - main3's routed database, first version of the ECO stage (repair
+       passes, rail vias, route pass without constraints)
+     - routed again, GDS
+     - -107.2 (worst of all clocks, extracted, clock report)
+     - -51,612
+     - -16.7 at SS, -46.5 at FF (extracted)
+     - none
+     - 0 after detailed routing
+     - 186,248, 48,115
+   * - main4p
+     - RTL with the reader changes after freeze, flow of main3
+     - detailed placement
+     - -5.1 / +225.3 / +161.1
+     - -5
+     - not run
+     - none
+     - not run
+     - 143,233, 48,115

@@ -1,0 +1,210 @@
+# ============================================================================
+# eco.tcl : timing and slew ECO on the routed database
+# ============================================================================
+
+source flow/common.tcl
+source flow/corner.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message ORD 2056
+
+# One session per mode and corner, as after the tree: func at SS, func at
+# FF, shift at SS and at FF. Cells are added and legalized in those passes,
+# on the routed parasitics of 5_route, and the route pass then routes the
+# design again.
+set eco_pass   $::env(ECO_PASS)
+set pass_order {func_slow 5_3_eco_func_slow func_fast 5_4_eco_func_fast shift_slow 5_5_eco_shift_slow shift_fast 5_6_eco_shift_fast route 5_eco}
+set pass_index [lsearch -exact [dict keys $pass_order] $eco_pass]
+if {$pass_index < 0} {
+  error "unknown ECO_PASS $eco_pass"
+}
+set pass_input  [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$pass_index - 1}]] : "5_route"}]
+set pass_output [dict get $pass_order $eco_pass]
+
+# ---------------------------------------------------------------- net signatures
+# A net counts as changed when its pins, or the place or master of a cell
+# on it, changed in the pass.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# ---------------------------------------------------------------- repair passes
+if {$eco_pass ne "route"} {
+  set repair_mode   [lindex [split $eco_pass _] 0]
+  set repair_corner [lindex [split $eco_pass _] 1]
+
+  read_corner $repair_corner
+  read_db $results_dir/$pass_input.odb
+  source $platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+  set block [ord::get_db_block]
+
+  # The first pass extracts the routed database. Nets changed by an earlier
+  # pass keep the routed values of their old pins, and new nets carry pin
+  # loads only. The margins below cover that.
+  set spef $results_dir/5_route.spef
+  if {$pass_index == 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints [dict get [list func $func_sdc shift $shift_sdc] $repair_mode]
+
+  set before     [net_signatures]
+  set old_insts  [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+
+  set scene [sta::find_scene $repair_corner]
+  proc slack_line {label scene} {
+    set line [format "  %-12s" $label]
+    foreach side {max min} {
+      append line [format "  %s worst %8.1f ps  total %10.1f ps" \
+        [dict get {max setup min hold} $side] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    return $line
+  }
+  set lines [list "ECO in $repair_mode mode at $repair_corner, routed parasitics of 5_route" \
+                  [slack_line before $scene]]
+
+  # Slew, then hold, in every pass. Setup is not repaired here: on the
+  # routed parasitics repair_timing -setup finished no iteration in 40
+  # minutes, and the misses sit in the reader's arbitration, which needs a
+  # change of its logic.
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_timing -hold -hold_margin 8 -max_utilization 75} message]} {
+    puts "hold repair stopped: $message"
+  }
+
+  # ---------------------------------------------------------------- legalization
+  # Only new and resized cells move. Every other cell is locked around the
+  # detailed placement and gets its old status back.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name old} $old_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus [lindex $old 1]
+    }
+  }
+  check_placement -verbose
+
+  set after [net_signatures]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
+  lappend lines [slack_line after $scene] \
+    [format "  cells added %d, nets changed %d" $added [llength $changed]]
+
+  set report [open $reports_dir/$pass_output.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+
+  write_db $results_dir/$pass_output.odb
+  exit
+}
+
+# ---------------------------------------------------------------- route pass
+# The constraints are read as in the routing stage, so that the global
+# router knows the clock nets. The route pass of run main3e read none, and
+# its trees came out with 405.5 ps of clk_core insertion at SS, against
+# 371.7 ps from the routing stage.
+set ::clock_tree_built 1
+load_design $results_dir/$pass_input.odb $func_sdc
+set block [ord::get_db_block]
+set_thread_count 12
+set_propagated_clock [all_clocks]
+
+# Global routes made afresh on a routed block, with the old wires of the
+# unchanged nets kept, gave detailed routing 5,959,778 violations in its
+# first iteration and a crash (run main3e). Every signal wire is therefore
+# removed, and the block is routed again as in the routing stage.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+puts "wires removed from $removed nets"
+
+# ---------------------------------------------------------------- rail vias
+# The deck's V1 corner rule (30 nm between cuts without a 5 nm M2 end-cap)
+# is not in the technology LEF. The outer cuts of the three-cut V1 arrays
+# where the M1 rails meet the M5 straps have an end-cap of exactly 5 nm and
+# sit 27 nm from cell and router V1 cuts. Each array is cut down to its
+# centre cut, whose end-cap under the V2 pad is 41 nm, so that only the
+# 27 nm rule applies to it.
+set single_vias [dict create]
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1" || ![$via hasParams]} continue
+      set params [$via getViaParams]
+      if {[$params getNumCutCols] == 1} continue
+      set name [$via getName]
+      if {![dict exists $single_vias $name]} {
+        set single [odb::dbVia_create $block ${name}_single]
+        $single setViaGenerateRule [$via getViaGenerateRule]
+        $params setNumCutCols 1
+        $single setViaParams $params
+        dict set single_vias $name $single
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      odb::dbSBox_create $swire [dict get $single_vias $name] $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr replaced
+    }
+  }
+}
+puts "rail V1 arrays cut to one cut: $replaced"
+
+# ---------------------------------------------------------------- reroute
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_eco_congestion.rpt -verbose
+
+detailed_route \
+  -output_drc           $reports_dir/5_eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -droute_end_iter      64 \
+  -verbose              1
+
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets after the ECO"
+}
+write_db $results_dir/5_eco.odb

@@ -12,46 +12,50 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Routed layout of run main3: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main3_routed.png)
+![Routed layout of run main3e: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main3e_routed.png)
 
-**The design is not signed off.** It is routed at full size (run main3), with
-a GDS, and misses setup, hold and some clock targets at SS; the open items
-below stand in `signoff/pending` or in this file.
+**The design is not signed off.** It is routed at full size with a GDS (run
+main3), and the ECO stage has run on that database (run main3e). It misses
+setup, hold and some clock targets at SS; the open items below stand in
+`signoff/pending` or in this file. Run main3 remains the best routed
+database for timing, because main3e's route pass routed the clock trees
+differently (section 3 of runs/main3e.rst).
 
 ## Targets and results
 
 The customer's targets are listed below with the best figure measured on the
 landed repository and the run that gave it. Run records are in `runs/`.
-Figures of run main3 after the clock tree come from the RTL of commit
-06b0f95; the one change since (a default assignment in the read stream, with
-no change of function) reaches the layout at the next synthesis.
+Figures of runs main3 and main3e after the clock tree come from the RTL of
+commit 06b0f95. The changes since (a default assignment in the read stream,
+and the reader changes after freeze below) reach the routed layout at the
+next synthesis; run main4p placed the present RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Receive throughput, x4 and x2 workloads | at least 128 bytes per cycle | 128.0 | bench, test=workload and test=workload_x2 |
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
-| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | **-57.1 ps (open)**; -20.6 ps on the previous reader netlist | main2 and main3; trial3 |
-| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route | main3, clock report |
-| clk_half setup at SS, placed | within about 5% of 2.0 ns | +229.4 ps | main2 and main3 |
-| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +216.9 ps | main2 and main3 |
-| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)** | main3, clock report |
-| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed, 176,805 routed (open)** | main3 |
+| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | -5.1 ps at one endpoint with the reader changes after freeze; -57.1 ps on the frozen RTL | main4p; main2 and main3 |
+| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route; -107.2 ps after the ECO's route pass | main3, main3e, clock report |
+| clk_half setup at SS, placed | within about 5% of 2.0 ns | +225.3 ps (+229.4 ps on the frozen RTL) | main4p; main2 and main3 |
+| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +161.1 ps (+216.9 ps on the frozen RTL) | main4p; main2 and main3 |
+| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)**; +8.0 ps in every ECO repair pass on main3's parasitics, then -16.7 ps at SS and -46.5 ps at FF after the route pass | main3, main3e, clock report |
+| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed, 176,805 routed (open)**; 186,248 after the ECO | main3, main3e |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.6% routed | main3, scripts/slvt_share.py |
-| Starting utilization | 48% | 47.4% (59.7% routed) | main3, scripts/utilization.tcl |
+| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.6% routed, 8.1% after the ECO | main3, main3e, scripts/slvt_share.py |
+| Starting utilization | 48% | 47.4% (59.7% routed, 61.1% after the ECO) | main3, main3e, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
 | Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main3, floorplan check |
 | Global routing overflow | none | none after placement and at global route | main3 |
 | Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main3 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr | main3, routed, extracted |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr; 405.5, 438.5 and 362.3 ps after the ECO's route pass | main3, main3e, routed, extracted |
 | Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 261.8, 303.8 and 216.3 ps | main3, routed, extracted |
-| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most | main3, routed, extracted |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF | main3, routed, extracted |
-| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)** | main3, sign-off run |
-| DRC | no class of error beyond a stock block's | **167 V1.S.3 markers in 107 of 532 windows (open)** | main3, sign-off run |
+| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most; **86.5 ps at SS after the ECO's route pass** | main3, main3e, routed, extracted |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF; 106.5 ps and 3,004 pairs at SS after the ECO's route pass | main3, main3e, routed, extracted |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)**; after the ECO's route pass hold -46.5 ps at FF in both modes | main3; main3e, sign-off timing reports |
+| DRC | no class of error beyond a stock block's | **167 V1.S.3 markers in 107 of 532 windows (open)**; the ECO's rail via change cleared every such marker on 60 clips of main3's GDS, and the deck has not run on main3e's GDS | main3, sign-off run; main3e |
 | LVS, placement, equivalence, crossings, structure | pass | pass | main3, sign-off run |
 
 ## RTL freeze
@@ -84,27 +88,78 @@ each needs every bench run to pass and test=workload_x1 does not.
   FF added 16,918 buffers, most on the clk_core to clk_half paths into the
   gearbox.
 - clk_core misses setup: -57.1 ps placed with ideal clocks, -78.5 ps after
-  the tree repair and -91.4 ps at global route, in the reader's one-cycle
-  port choice, which needs a register stage (runs/main2.rst, runs/main3.rst).
-  No ECO stage on the routed database exists yet.
+  the tree repair and -97.7 ps routed at SS (run main3). By endpoint, 1,707
+  misses are clk_core paths through the reader's arbitration and port
+  choice, 1,508 are paths launched from the later clk_half tree, the worst
+  from half_rst into the reader's flush, and the dividers miss by up to 62.3 ps from
+  div_sync, whose budget counts from the mean clk_core arrival while the
+  dividers sit at the root (runs/main3e.rst, section 5). A setup repair on
+  the routed parasitics finished no iteration in 40 minutes, so the ECO stage
+  repairs slew and hold only. Two RTL changes after freeze aim at the first
+  two groups (section RTL changes after freeze below) and reach the layout at
+  the next synthesis.
 - At SS the latest clk_core register is 28.5 ps over its 350 ps insertion
   limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
   (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
   were derived for a core of about 25,900 um2 where this one is 48,115 um2.
+- The ECO stage (`make eco`, flow/eco.tcl) repairs slew and hold on the
+  routed database in one session per mode and corner, cuts the rail V1
+  arrays to one cut each for the deck's V1 corner rule, and routes the block
+  again. On run main3 every repair pass ended at +8.0 ps of hold or better,
+  but the route pass read no constraints, its clock trees came out later
+  (405.5 ps at SS) and hold fell back to -46.5 ps at FF (runs/main3e.rst).
+  The route pass now reads the constraints, as the routing stage does, and
+  has not run in that form. An incremental route that kept the old wires
+  failed (section 3 of the record).
+- The sign-off command's clocks, sdc, constrained and exceptions checks wait
+  on its constraint audit, which in a whole run traces each of the 3,777
+  ports alone, twice in each mode. On run main3 it traced 28.8 ports a
+  minute, about 9 hours for both modes, longer than a session, so these
+  checks and the record check have never reported. They stand in
+  `signoff/pending` as tool rows. Meanwhile the early run in CI passes sdc,
+  constrained and exceptions on the placed database, and flow/clock_report.tcl
+  measures the trees.
 - The timing models (`make views`) have no arcs for ports timed on clk_half
   or clk_qtr, because OpenROAD's write_timing_model drops paths of clocks
-  generated on internal pins. The view stage stops with that count, so the
-  Liberty views are not handed off yet.
-- The sign-off run on run main3's routed database (runs/main3.rst, section
-  7) fails gatesim and the bench-based checks on workload_x1, DRC on 167
-  V1.S.3 markers, the rtl check on 2,876 registers that it cannot pair with
-  the RTL (equivalence with the synthesized netlist passes), slew on the scan
-  enable pins (up to 0.42 ns against 0.32 ns), setup at SS in func mode and
-  hold in both modes. Each miss stands in `signoff/pending`. Its clocks,
-  power, IR-drop, grid, routing and constraint-audit checks had not reported
-  when this file was written.
-- There is no ECO stage on the routed database yet, and `make signoff` has
-  not been run end to end from a clean checkout.
+  generated on internal pins. The view stage stops with that count (2,693 of
+  3,777 ports on run main3e), so the Liberty views are not handed off yet.
+  The abstract LEF and the SPEF are written.
+- Sign-off of run main3e (runs/main3e.rst, section 4) ran in two parts with
+  `--only`. Lock, design, size, structure, equivalence, placement, crossings
+  and grid pass; bench, coverage and mutants stay open on workload_x1. Hold
+  misses by 46.5 ps at FF in both modes, and 29 to 39 scan enable pins are
+  over the 0.32 ns slew limit (worst 0.404 ns). The rtl check gives the
+  same 2,876 unpaired registers as on run main3. DRC, LVS, routing, power,
+  IR drop and gate-level simulation had not reported on main3e when this
+  file was written; their figures from run main3 stand in
+  `signoff/pending`.
+- `make signoff` has not been run end to end from a clean checkout. The
+  stages of runs main3 and main3e ran one by one in the build folder, and
+  the sign-off runs were split by `--only` (runs/main3e.rst, section 4).
+
+## RTL changes after freeze
+
+Two changes follow from the setup report of run main3 (clk_core -97.7 ps
+at SS, runs/main3e.rst, section 5), and run main4p records them.
+
+- The read streams now work out, from registers only, the lowest lane, row
+  and beat of every level of every bank pair, so the arbiter selects them
+  with the winning level instead of waiting for the stream's own select
+  after arbitration. One-hot copies of the nearest waiting ranks and of the
+  pairs (640 flip-flops) are kept beside the rank registers. At synthesis
+  the rank registers to the bank read rows went from 742.7 to 644.9 ps, for
+  4.2% more cells.
+- The reader's flush takes a clk_core copy of half_rst, loaded from the
+  same inputs at the clk_core edges that are also clk_half edges, so it
+  equals half_rst in every cycle but launches from the clk_core tree.
+
+Every bench log is unchanged. A Yosys proof against the frozen RTL left 464
+of 16,829 points undecided, those behind the new one-hot registers, so it
+is not complete (runs/main4p.rst, section 2). Placed with the landed flow
+(run main4p, SS, ideal clocks), clk_core misses by 5.1 ps at one endpoint,
+against -57.1 ps at 2,120 endpoints for the frozen RTL; the remaining path
+is the port choice between streams. The routed database of the new RTL is
+the next run.
 
 ## Checks of the project's own
 
@@ -120,7 +175,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
 | `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | four extra buffers ahead of one clk_half leaf buffer |
-| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on run main3's routed netlist (3,402 shift cycles, 34 minutes) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
+| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the routed netlists of runs main3 and main3e (3,402 shift cycles, about 35 minutes each) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 ## Tools
 
@@ -160,7 +215,7 @@ The make targets are listed below.
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
-| `make cts`, `make route`, `make finish` | Clock trees, routing, and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing, the ECO on the routed database (slew and hold repair per mode and corner, rail vias, routing again), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
