@@ -173,14 +173,17 @@ timing reports:
                     u_reader.u_arbiter.pointer_q[0][6]/SE
    slew   func TT   29 pins over 0.32 ns
 
-Of the second part's checks only rtl had printed its line by then, with
-the same figures as on run main3:
+Of the second part's checks rtl and gatesim had printed their lines by
+then, with the same figures as on run main3:
 
 .. code-block:: text
 
    OPEN  rtl          4 of 6 items passed, 3407 s
          fail registers: 2876 of 24704 registers' next states differ
          fail macros: 140 of 2912 macro inputs differ
+   OPEN  gatesim      22 of 24 items passed, 3530 s
+         fail synth/test=workload_x1, final/test=workload_x1 (124.240 bytes
+         per cycle from every start)
 
 DRC and LVS had not started. Until they report on main3e, the figures of
 run main3 stand in signoff/pending for them.

@@ -129,10 +129,10 @@ each needs every bench run to pass and test=workload_x1 does not.
   and grid pass; bench, coverage and mutants stay open on workload_x1. Hold
   misses by 46.5 ps at FF in both modes, and 29 to 39 scan enable pins are
   over the 0.32 ns slew limit (worst 0.404 ns). The rtl check gives the
-  same 2,876 unpaired registers as on run main3. DRC, LVS, routing, power,
-  IR drop and gate-level simulation had not reported on main3e when this
-  file was written; their figures from run main3 stand in
-  `signoff/pending`.
+  same 2,876 unpaired registers as on run main3, and gate-level simulation
+  fails only workload_x1, on both netlists. DRC, LVS, routing, power and IR
+  drop had not reported on main3e when this file was written; their
+  figures from run main3 stand in `signoff/pending`.
 - `make signoff` has not been run end to end from a clean checkout. The
   stages of runs main3 and main3e ran one by one in the build folder, and
   the sign-off runs were split by `--only` (runs/main3e.rst, section 4).
