@@ -162,7 +162,9 @@ puts "wires removed from $removed nets"
 # where the M1 rails meet the M5 straps have an end-cap of exactly 5 nm and
 # sit 27 nm from cell and router V1 cuts. Each array is cut down to its
 # centre cut, whose end-cap under the V2 pad is 41 nm, so that only the
-# 27 nm rule applies to it.
+# 27 nm rule applies to it. The M1 pad keeps its full width, because the
+# rails do not run under every array (run main3e, without it, broke the
+# V1 enclosure rule at 26 cuts).
 set single_vias [dict create]
 set replaced 0
 foreach net_name {VDD VSS} {
@@ -177,6 +179,8 @@ foreach net_name {VDD VSS} {
       if {![dict exists $single_vias $name]} {
         set single [odb::dbVia_create $block ${name}_single]
         $single setViaGenerateRule [$via getViaGenerateRule]
+        set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+        $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + ([$params getNumCutCols] - 1) * $pitch / 2}]
         $params setNumCutCols 1
         $single setViaParams $params
         dict set single_vias $name $single

@@ -173,8 +173,8 @@ timing reports:
                     u_reader.u_arbiter.pointer_q[0][6]/SE
    slew   func TT   29 pins over 0.32 ns
 
-Of the second part's checks rtl and gatesim had printed their lines by
-then, with the same figures as on run main3:
+Of the second part's checks rtl, gatesim and drc had printed their lines
+by then, rtl and gatesim with the same figures as on run main3:
 
 .. code-block:: text
 
@@ -184,9 +184,21 @@ then, with the same figures as on run main3:
    OPEN  gatesim      22 of 24 items passed, 3530 s
          fail synth/test=workload_x1, final/test=workload_x1 (124.240 bytes
          per cycle from every start)
+   FAIL  drc          3 of 5 items passed, 4488 s
+         fail rule/V1.M1.EN.1: 26 of 'Min. enclosure of V1 by M1 on at
+         least two opposite sides' at (149.82, 170.45) and 25 more; stock
+         blocks have none
+         fail pending/rule/V1.S.3: nothing fails under the pending row
 
-DRC and LVS had not started. Until they report on main3e, the figures of
-run main3 stand in signoff/pending for them.
+The rail via change removed every V1.S.3 marker, but the single cuts kept
+only an 18 nm M1 pad, and where no M1 rail runs under an array the cut then
+lacks its M1 enclosure. The 60 clips of section 2 all had a rail under the
+array, so they did not show it. The route pass now keeps the array's full
+M1 pad (90 nm) under the single cut, which was checked on the via
+definition only.
+
+LVS, routing, power and IR drop had not reported on main3e when this record
+was made.
 
 5 Remaining setup misses
 ========================

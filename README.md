@@ -55,7 +55,7 @@ next synthesis; run main4p placed the present RTL.
 | Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most; **86.5 ps at SS after the ECO's route pass** | main3, main3e, routed, extracted |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF; 106.5 ps and 3,004 pairs at SS after the ECO's route pass | main3, main3e, routed, extracted |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)**; after the ECO's route pass hold -46.5 ps at FF in both modes | main3; main3e, sign-off timing reports |
-| DRC | no class of error beyond a stock block's | **167 V1.S.3 markers in 107 of 532 windows (open)**; the ECO's rail via change cleared every such marker on 60 clips of main3's GDS, and the deck has not run on main3e's GDS | main3, sign-off run; main3e |
+| DRC | no class of error beyond a stock block's | V1.S.3: 167 markers in 107 of 532 windows on main3, none on main3e after the rail via change; **26 V1.M1.EN.1 markers on main3e from that change (open)** | main3, main3e, sign-off runs |
 | LVS, placement, equivalence, crossings, structure | pass | pass | main3, sign-off run |
 
 ## RTL freeze
@@ -130,9 +130,11 @@ each needs every bench run to pass and test=workload_x1 does not.
   misses by 46.5 ps at FF in both modes, and 29 to 39 scan enable pins are
   over the 0.32 ns slew limit (worst 0.404 ns). The rtl check gives the
   same 2,876 unpaired registers as on run main3, and gate-level simulation
-  fails only workload_x1, on both netlists. DRC, LVS, routing, power and IR
-  drop had not reported on main3e when this file was written; their
-  figures from run main3 stand in `signoff/pending`.
+  fails only workload_x1, on both netlists. DRC reports no V1.S.3 marker
+  any more, but 26 V1.M1.EN.1 markers, because the single rail cuts lost the
+  M1 pad where no rail runs under them; the route pass now keeps that pad.
+  LVS, routing, power and IR drop had not reported on main3e when this file
+  was written.
 - `make signoff` has not been run end to end from a clean checkout. The
   stages of runs main3 and main3e ran one by one in the build folder, and
   the sign-off runs were split by `--only` (runs/main3e.rst, section 4).
