@@ -74,5 +74,77 @@ whenever it may have to complete a TL slot.
 The hand-off views are the routed database, GDS, LEF, netlist, SPEF, the SDC
 of both modes and a Liberty timing model for the top. Figures that rest on the
 fakeregfile macros use their typical-only Liberty views with a 10% derate and
-are estimates. At this release of the repository only the SDC of both modes
-is final; the other views are not yet produced (README, open items).
+are estimates. The views are written from the routed database by the view
+stage (make views), and they carry the open items of the run they come from
+(README, open items).
+
+Timing model
+------------
+
+The timing model has one library per corner, SS and FF, each timed in its
+own session on the extracted parasitics. Its only clock is the clk_core pin,
+and every arc refers to the rising edge of clk_core. The arcs carry no
+derate and no clock uncertainty, which the top adds for its own analysis.
+Ports that reach no cell of the block, and outputs tied to a constant, have
+no arc.
+
+The ports that the functional constraints time on clk_half or clk_qtr are
+timed from clk_core too. Their values include the divider and the divided
+clock tree from the clk_core pin, and they refer to a clk_core edge on which
+their clock rises. clk_half rises on every second rising edge of clk_core and
+clk_qtr on every fourth, and both rise on the same edge once in four cycles
+(section 3). Both divided clocks fall on a rising edge of clk_core too, and no
+register on these ports is clocked on that edge.
+
+The top therefore sees each of these ports as a path to or from clk_core,
+and must give it the multicycle relation of its clock, as below. Setup is
+then checked on the clk_core edge where the block's divided clock next
+rises, and hold on the edge where it launched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup multiplier
+     - Hold multiplier
+   * - xb*_ready, the scheduler and AXI4-Lite inputs, rst_half_n
+     - clk_half
+     - 2, at the end
+     - 1, at the end
+   * - xb*_valid, xb*_data, xb*_sop, xb*_segv, the scheduler and AXI4-Lite
+       outputs
+     - clk_half
+     - 2, at the start
+     - 1, at the start
+   * - rst_qtr_n
+     - clk_qtr
+     - 4, at the end
+     - 3, at the end
+   * - crd_valid, crd_hdr, crd_data
+     - clk_qtr
+     - 4, at the start
+     - 3, at the start
+
+For a block instance u_station, the clk_half inputs and the clk_qtr outputs
+are constrained like this.
+
+.. code-block:: tcl
+
+   set half_inputs [get_pins u_station/xb*_ready]
+   set_multicycle_path 2 -setup -end -from [get_clocks clk_half] -to $half_inputs
+   set_multicycle_path 1 -hold  -end -from [get_clocks clk_half] -to $half_inputs
+   set credit_outputs [get_pins u_station/crd_*]
+   set_multicycle_path 4 -setup -start -through $credit_outputs -to [get_clocks clk_qtr]
+   set_multicycle_path 3 -hold  -start -through $credit_outputs -to [get_clocks clk_qtr]
+
+The resets carry a setup arc only, as rst_core_n does. Each goes to a
+two-flop synchronizer on its own clock, and the block bounds it by 1000 ps
+from the pin and checks no hold (section 3).
+
+The clock-to-output arcs hold the latest arrival at each output, which is
+how OpenSTA writes a timing model. On most outputs the earliest arrival is
+within 50 ps of it. On 18 outputs at SS and 16 at FF, all of them valid or
+ready outputs, the earliest arrival is more than 100 ps sooner, by up to
+345 ps at SS and 222 ps at FF. A hold check at the top on those outputs must
+allow for the difference, which the view reports list per port and corner.

@@ -93,8 +93,8 @@ finish: $(RESULTS)/6_final.odb
 # corner, SS then FF, each on the SPEF. A view whose run fails is removed.
 $(eval $(call stamp,6_final_lef,flow/views.tcl flow/common.tcl $(RESULTS)/6_final.odb,VIEW=lef))
 $(eval $(call stamp,6_final_spef,flow/views.tcl flow/common.tcl $(RESULTS)/6_final.odb,VIEW=spef))
-$(eval $(call stamp,6_final_slow,flow/views.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=slow))
-$(eval $(call stamp,6_final_fast,flow/views.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=fast))
+$(eval $(call stamp,6_final_slow,flow/views.tcl flow/model_arcs.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=slow))
+$(eval $(call stamp,6_final_fast,flow/views.tcl flow/model_arcs.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC),VIEW=lib CORNER=fast))
 
 # $(1) view, $(2) stamp and log, $(3) environment of the run
 define view_stage
