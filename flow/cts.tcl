@@ -74,10 +74,15 @@ if {$repair_pass ne ""} {
   #
   # Hold margins: routing moved hold by -16 ps in func mode and by -42 ps
   # at SS and -30 ps at FF in shift mode against a 5 ps margin here (run
-  # main3). Shift paths have a scan_clk period of slack, so they take the
-  # larger margin at SS. At FF, 40 ps put a buffer on nearly every scan
-  # input (40,950), and 950 cells at the gearbox's east edge found no site
-  # (run main5, first try), so FF shift repair stops at 20 ps.
+  # main3). Margins of 20 ps in func mode, 40 ps in shift mode at SS and
+  # 20 ps in shift mode at FF added 60,613 cells over the four passes, 34,026
+  # of them at FF in func mode, where the repair ran out of buffers
+  # (RSZ-0060), and global routing then overflowed and did not converge
+  # (run main5); with 5 ps everywhere the passes added 33,926 and routing
+  # had no overflow (run main3). The margins therefore stay small at FF,
+  # where nearly every scan input needs a buffer, and the rest is left to
+  # the ECO on routed parasitics. Shift hold at SS is cheap (264 cells at
+  # 5 ps, 592 at 40 ps) and moved most in routing, so it keeps a margin.
   set before [llength [$block getInsts]]
   if {$repair_pass eq "func_slow"} {
     repair_design
@@ -88,7 +93,7 @@ if {$repair_pass ne ""} {
     }
     set checks {-hold}
   }
-  set hold_margin [dict get {func_slow 20 func_fast 20 shift_slow 40 shift_fast 20} $repair_pass]
+  set hold_margin [dict get {func_slow 10 func_fast 5 shift_slow 30 shift_fast 10} $repair_pass]
   if {[catch {repair_timing {*}$checks -hold_margin $hold_margin -max_utilization 75} message]} {
     puts "repair stopped: $message"
   }
