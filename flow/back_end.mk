@@ -18,7 +18,7 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
 # Thread counts are pinned: four for every stage and twelve for routing,
-# which route.tcl and the ECO's route pass set themselves.
+# which the routing stages and the ECO's route pass set themselves.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
 .PHONY: scan-stitch cts route eco finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
@@ -65,7 +65,10 @@ $(eval $(call back_end_stage,4_cts,flow/cts.tcl,$(RESULTS)/4_4_cts.odb $(SHIFT_S
 cts: $(RESULTS)/4_cts.odb
 
 # ---------------------------------------------------------------- routing
-$(eval $(call back_end_stage,5_route,flow/route.tcl,flow/rail_vias.tcl $(RESULTS)/4_cts.odb $(FUNC_SDC)))
+# Global and detailed routing run in sessions of their own, so that a
+# detailed route can start again from the stored global routes.
+$(eval $(call back_end_stage,5_1_global_route,flow/route.tcl,flow/rail_vias.tcl $(RESULTS)/4_cts.odb $(FUNC_SDC)))
+$(eval $(call back_end_stage,5_route,flow/detail_route.tcl,$(RESULTS)/5_1_global_route.odb $(FUNC_SDC)))
 
 route: $(RESULTS)/5_route.odb
 

@@ -63,3 +63,15 @@ proc microns {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# The ASAP7 technology LEF has no antenna rules, and the checker still takes
+# over twenty minutes to find nothing. Antennas are checked and repaired
+# only where some layer has a rule.
+proc antenna_rules_present {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing on M1 to M7
+# route.tcl : global routing on M2 to M7
 # ============================================================================
 
 source flow/common.tcl
@@ -48,36 +48,9 @@ if {$worst < -150} {
 }
 
 # ---------------------------------------------------------------- antennas
-# The ASAP7 technology LEF has no antenna rules, and the checker still takes
-# over twenty minutes to find nothing. Antennas are checked and repaired
-# only where some layer has a rule.
-set antenna_layers 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
-    incr antenna_layers
-  }
-}
-if {$antenna_layers && [check_antennas -report_file $reports_dir/5_1_antennas.rpt]} {
+if {[antenna_rules_present] && [check_antennas -report_file $reports_dir/5_1_antennas.rpt]} {
   repair_antennas -iterations 5
   check_placement -verbose
 }
 
 write_db $results_dir/5_1_global_route.odb
-
-# ---------------------------------------------------------------- detailed route
-# The router keeps to the layers set above: signals on M2 to M7, with M1
-# for pin access only.
-detailed_route \
-  -output_drc           $reports_dir/5_2_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -droute_end_iter      64 \
-  -verbose              1
-
-if {$antenna_layers && [check_antennas -report_file $reports_dir/5_2_antennas.rpt]} {
-  error "antenna violations remain after detailed routing"
-}
-if {![design_is_routed -verbose]} {
-  error "the design has unrouted nets"
-}
-
-write_db $results_dir/5_route.odb
