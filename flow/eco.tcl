@@ -22,8 +22,14 @@ set pass_input  [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$p
 set pass_output [dict get $pass_order $eco_pass]
 
 # ---------------------------------------------------------------- net signatures
-# A net counts as changed when its pins, or the place or master of a cell
-# on it, changed in the pass.
+# A net counts as changed when its pins, or the place or size of a cell on
+# it, changed in the pass. A cell that only takes another threshold voltage
+# keeps its footprint and pins, so its nets keep their wires.
+proc footprint_of {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -32,7 +38,7 @@ proc net_signatures {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        [footprint_of $inst] [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -69,7 +75,7 @@ if {$eco_pass ne "route"} {
   set before     [net_signatures]
   set old_insts  [dict create]
   foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set old_insts [$inst getName] [list [footprint_of $inst] [$inst getPlacementStatus]]
   }
 
   set scene [sta::find_scene $repair_corner]
@@ -86,10 +92,55 @@ if {$eco_pass ne "route"} {
   set lines [list "ECO in $repair_mode mode at $repair_corner, routed parasitics of 5_route" \
                   [slack_line before $scene]]
 
-  # Slew, then hold, in every pass. Setup is not repaired here: on the
-  # routed parasitics repair_timing -setup finished no iteration in 40
-  # minutes, and the misses sit in the reader's arbitration, which needs a
-  # change of its logic.
+  # ---------------------------------------------------------------- setup
+  # On the routed parasitics repair_timing -setup finished no iteration in
+  # 40 minutes. The LVT cells on failing paths take their SLVT twins instead,
+  # round by round, since each round moves the worst paths. The twins share
+  # footprint and pins, so no wire changes. On run main3's routed database
+  # this took clk_core from -97.7 ps (TNS -58,639 ps) to -32.3 ps (TNS
+  # -156 ps) at SS in 6,646 swaps, which left the divider input from
+  # div_sync as the worst path. The SLVT share stays within 20% of the
+  # standard cells, under the specification's 25%.
+  if {$eco_pass eq "func_slow"} {
+    set db        [ord::get_db]
+    set cells     0
+    set slvt      0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      incr cells
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+      }
+    }
+    set slvt_room [expr {int(0.20 * $cells) - $slvt}]
+    set swapped   0
+    for {set round 0} {$round < 12 && $swapped < $slvt_room} {incr round} {
+      set twins [dict create]
+      foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst eq "NULL"} continue
+          set master [[$inst getMaster] getName]
+          if {[string match ICG* $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+          set twin [$db findMaster $twin]
+          if {$twin ne "NULL"} {
+            dict set twins $inst $twin
+          }
+        }
+      }
+      if {![dict size $twins]} break
+      dict for {inst twin} $twins {
+        if {$swapped >= $slvt_room} break
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+    lappend lines [format "  SLVT swaps %d in %d rounds, SLVT share %.1f%% of %d cells" $swapped $round \
+      [expr {100.0 * ($slvt + $swapped) / $cells}] $cells] [slack_line "after swaps" $scene]
+  }
+
+  # ---------------------------------------------------------------- slew and hold
+  # Slew, then hold, in every pass.
   #
   # A pass repairs only where something misses, so that a routed block that
   # meets its limits keeps its wires. Where it repairs, it does so with
@@ -105,11 +156,12 @@ if {$eco_pass ne "route"} {
   }
 
   # ---------------------------------------------------------------- legalization
-  # Only new and resized cells move. Every other cell is locked around the
-  # detailed placement and gets its old status back.
+  # Only new and resized cells move. Every other cell, threshold swaps
+  # included, is locked around the detailed placement and gets its old
+  # status back.
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [footprint_of $inst]} {
       $inst setPlacementStatus LOCKED
     }
   }
