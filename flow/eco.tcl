@@ -48,6 +48,57 @@ proc net_signatures {} {
   return $signatures
 }
 
+# ---------------------------------------------------------------- slew splits
+# The signal nets that drive a pin over its slew limit, from the timer's
+# report. Clock nets are the tree stage's.
+proc slow_slew_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    if {$inst eq "NULL"} {
+      error "slew report names $inst_name, which is not in the block"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Pins split in halves across the longer side until each group is small.
+proc load_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list compare_location $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]
+}
+
+proc compare_location {axis first second} {
+  expr {[lindex [[$first getInst] getLocation] $axis] - [lindex [[$second getInst] getLocation] $axis]}
+}
+
+proc group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  list [microns [expr {round($x / [llength $iterms])}]] [microns [expr {round($y / [llength $iterms])}]]
+}
+
 # ---------------------------------------------------------------- repair passes
 if {$eco_pass ne "route"} {
   set repair_mode   [lindex [split $eco_pass _] 0]
@@ -151,6 +202,27 @@ if {$eco_pass ne "route"} {
   if {$slew_misses > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
+
+  # repair_design leaves the misses on routed nets whose own wire is the
+  # cause. On run main3 it changed nothing on 72 scan enable pins at SS in
+  # shift mode, on nets of 58 to 76 loads behind one BUFx24. The loads of
+  # each such net are split by place into groups of at most 16, and each
+  # group gets a buffer at its centre.
+  set slow_nets [slow_slew_nets]
+  foreach net $slow_nets {
+    set index 0
+    foreach group [load_groups [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }] 16] {
+      set location [group_centre $group]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name slew_split_[$net getId]_$index \
+        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location $location
+      incr index
+    }
+  }
+  lappend lines [format "  nets split for slew %d" [llength $slow_nets]]
   if {$hold_worst < 0 && [catch {repair_timing -hold -hold_margin 8 -max_utilization 75} message]} {
     puts "hold repair stopped: $message"
   }
@@ -183,6 +255,8 @@ if {$eco_pass ne "route"} {
   }
   set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
   lappend lines [slack_line after $scene] \
+    [format "  slew and capacitance misses %d, new nets with pin loads only" \
+      [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] \
     [format "  cells added %d, nets changed %d" $added [llength $changed]]
 
   set report [open $reports_dir/$pass_output.rpt w]
