@@ -284,25 +284,50 @@ set_thread_count 12
 set_propagated_clock [all_clocks]
 
 # Where no repair pass changed a net, the routed wires stand as they are.
-set changed 0
+set changed {}
 foreach pass {5_3_eco_func_slow 5_4_eco_func_fast 5_5_eco_shift_slow 5_6_eco_shift_fast} {
   set changed_file [open $results_dir/${pass}_changed_nets.txt]
-  incr changed [llength [read $changed_file]]
+  lappend changed {*}[read $changed_file]
   close $changed_file
 }
-puts "nets changed by the repair passes: $changed"
-if {$changed == 0} {
+set changed [lsort -unique $changed]
+puts "nets changed by the repair passes: [llength $changed]"
+if {![llength $changed]} {
   write_db $results_dir/5_eco.odb
   exit
 }
 
-# Global routes made afresh on a routed block, with the old wires of the
-# unchanged nets kept, gave detailed routing 5,959,778 violations in its
-# first iteration and a crash (run main3e). A trial on run main3's routed
-# block, with incremental global routes for the changed nets only, had
-# 2,352,383 violations 40% into the first iteration of detailed routing.
-# Every signal wire is therefore removed, and the block is routed again as
-# in the routing stage.
+# ---------------------------------------------------------------- global routes
+# The changed nets lose their wires and global routes, and only they are
+# routed globally again, since the global router leaves nets with wires
+# alone. Every other net keeps the global route of the routing stage, the
+# clock trees among them. A route pass that made every global route afresh
+# without the constraints moved clk_core insertion from 371.7 to 405.5 ps
+# at SS and hold at FF from +8.0 to -46.5 ps (run main3e). Routed so from
+# the same repair passes, with 18,504 changed nets, the block had 373.3 ps
+# of clk_core insertion at SS and +0.9 ps of hold at FF (run main6,
+# section 4).
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_eco_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- detailed route
+# Detailed routing around kept wires failed twice: after fresh global
+# routes it had 5,959,778 violations in its first iteration and crashed
+# (run main3e), and after incremental global routes 2,352,383 violations
+# 40% into that iteration. Every wire is therefore removed, and detailed
+# routing follows the global routes of the whole block.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -310,13 +335,6 @@ foreach net [$block getNets] {
   incr removed
 }
 puts "wires removed from $removed nets"
-
-# ---------------------------------------------------------------- reroute
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
-global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_eco_congestion.rpt -verbose
 
 detailed_route \
   -output_drc           $reports_dir/5_eco_drc.rpt \
