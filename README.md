@@ -107,18 +107,22 @@ each needs every bench run to pass and test=workload_x1 does not.
   limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
   (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
   were derived for a core of about 25,900 um2 where this one is 48,115 um2.
-- The ECO stage (`make eco`, flow/eco.tcl) repairs slew and hold on the
-  routed database in one session per mode and corner, and only where they
-  miss, then routes the whole block again if any net changed. On run main3
-  every repair pass ended at +8.0 ps of hold or better, but the route pass
-  read no constraints, its clock trees came out later (405.5 ps at SS) and
-  hold fell back to -46.5 ps at FF (runs/main3e.rst). An incremental route
-  that kept the old wires failed twice, with millions of violations, so a
-  second routing costs as much as the first (about 1 h 45 min). The margins
-  after the tree were therefore raised so that the routed block needs no
-  ECO (runs/main5.rst), and the rail V1 arrays are cut in the routing
-  stage. The route pass now reads the constraints and has not run in that
-  form.
+- The ECO stage (`make eco`, flow/eco.tcl) works on the routed database in
+  one session per mode and corner, and changes only what misses. At SS the
+  LVT cells on failing setup paths take their SLVT twins, which need no new
+  wires. Slew and hold are repaired in every pass, and a net whose own wire
+  breaks the slew limit is split by place behind new buffers. If any net
+  changed, the route pass routes only those nets globally again and then
+  routes the whole block in detail along the global routes. Tried on run
+  main3's routed database (runs/main6.rst, section 4), the swaps took
+  clk_core from -97.7 to -32.3 ps at SS (TNS -58,639 to -156 ps, SLVT
+  12.4%), and the route pass kept clk_core insertion at 373.3 ps with hold
+  at +9.7 ps at SS and +0.9 ps at FF. The route pass with fresh global
+  routes had given 405.5 ps and -46.5 ps at FF (run main3e). The worst path
+  left at SS is the divider's input from div_sync, whose port budget
+  leaves 151 ps from the pin to the divider register at the clock root.
+  Tree margins were lowered again after run main5, whose 60,613 hold
+  buffers overflowed global routing.
 - The sign-off command's clocks, sdc, constrained and exceptions checks wait
   on its constraint audit, which traces each of the 3,777 ports alone, twice
   in each mode. On run main3 it traced 28.8 ports a minute. Tried again on
@@ -127,11 +131,17 @@ each needs every bench run to pass and test=workload_x1 does not.
   reported yet and stand in `signoff/pending` as tool rows. Meanwhile the
   early run in CI passes sdc, constrained and exceptions on the placed
   database, and flow/clock_report.tcl measures the trees.
-- The timing models (`make views`) have no arcs for ports timed on clk_half
-  or clk_qtr, because OpenROAD's write_timing_model drops paths of clocks
-  generated on internal pins. The view stage stops with that count (2,693 of
-  3,777 ports on run main3e), so the Liberty views are not handed off yet.
-  The abstract LEF and the SPEF are written.
+- The timing models (`make views`) time every data port from the clk_core
+  pin. OpenROAD's write_timing_model drops the paths of clocks generated
+  inside the block, so the view stage measures the ports on clk_half and
+  clk_qtr itself, on the extracted parasitics, and adds their arcs
+  (flow/model_arcs.tcl). On run main3e's database 3,696 of 3,777 ports have
+  arcs at SS and at FF; the rest are 68 inputs that reach no cell, two tied
+  outputs and the scan and supply ports. Both models read into OpenSTA
+  without a warning. The top must give those ports the multicycle relation
+  of their clock (integration notes, section 5). The clock-to-output arcs
+  hold the latest arrival, so on 18 valid and ready outputs a hold check at
+  the top is optimistic by up to 345 ps at SS, as the integration notes say.
 - Sign-off of run main3e (runs/main3e.rst, section 4) ran in two parts with
   `--only`. Lock, design, size, structure, equivalence, placement, crossings
   and grid pass; bench, coverage and mutants stay open on workload_x1. Hold
@@ -243,7 +253,7 @@ The make targets are listed below.
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
-| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (with the rail V1 arrays cut to one cut before pin access), the ECO on the routed database (slew and hold repair per mode and corner where they miss, then routing again if any net changed), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, slew and hold repair per mode and corner where they miss, then routing of the changed nets along kept global routes), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
