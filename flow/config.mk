@@ -33,7 +33,7 @@ export ADDITIONAL_LIBS        = $(PLATFORM_VIEWS)/lib/NLDM/fakeregfile_128x64.li
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
-export SYNTH_SCRIPT           = flow/synth_keep.tcl
+# export SYNTH_SCRIPT           = flow/synth_keep.tcl
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT SLVT
 
