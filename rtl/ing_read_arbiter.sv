@@ -39,6 +39,23 @@ module ing_read_arbiter (
   logic [1:0] grant_lane   [8];
   logic [1:0] grant_beat   [8];
 
+  // The offered rows and lanes, and the won levels, are read through unpacked
+  // copies, so that each read takes a loop index in one packed dimension
+  // only. Icarus elaborates no more than that, and the copies are wires.
+  logic [6:0] row_in       [4][8][8];   // [stream][pair][level]
+  logic [1:0] lane_in      [4][8][8];
+  logic [7:0] won_in       [4][8];      // [stream][pair], level
+
+  for (genvar n = 0; n < 4; n++) begin : g_offer_in
+    for (genvar p = 0; p < 8; p++) begin : g_pair
+      assign won_in[n][p] = won[n][p];
+      for (genvar l = 0; l < 8; l++) begin : g_level
+        assign row_in[n][p][l]  = offer_row[n][p][l];
+        assign lane_in[n][p][l] = offer_lane[n][p][l];
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [7:0] any_level;
@@ -74,16 +91,16 @@ module ing_read_arbiter (
   // slot of the first stream per level
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [7:0][6:0] level_row;
-      logic [7:0][1:0] level_lane;
-      logic [7:0][1:0] level_beat;
+      logic [6:0] level_row  [8];
+      logic [1:0] level_lane [8];
+      logic [1:0] level_beat [8];
       for (int l = 0; l < 8; l++) begin
         logic [3:0][6:0] row_terms;
         logic [3:0][1:0] lane_terms;
         logic [3:0][1:0] beat_terms;
         for (int n = 0; n < 4; n++) begin
-          row_terms[n]  = {7{first_at[p][n][l]}} & offer_row[n][p][l];
-          lane_terms[n] = {2{first_at[p][n][l]}} & offer_lane[n][p][l];
+          row_terms[n]  = {7{first_at[p][n][l]}} & row_in[n][p][l];
+          lane_terms[n] = {2{first_at[p][n][l]}} & lane_in[n][p][l];
           beat_terms[n] = {2{first_at[p][n][l]}} & offer_beat[n][l % 4];
         end
         level_row[l]  = row_terms[0]  | row_terms[1]  | row_terms[2]  | row_terms[3];
@@ -123,7 +140,7 @@ module ing_read_arbiter (
         logic [31:0] terms;
         for (int p = 0; p < 8; p++) begin
           for (int l = 0; l < 4; l++) begin
-            terms[4*p + l] = won[n][p][l] & (offer_lane[n][p][l] == 2'(j));
+            terms[4*p + l] = won_in[n][p][l] & (lane_in[n][p][l] == 2'(j));
           end
         end
         first_won[n][j] = |terms;
@@ -133,7 +150,7 @@ module ing_read_arbiter (
       logic [15:0] terms;
       for (int n = 0; n < 4; n++) begin
         for (int l = 4; l < 8; l++) begin
-          terms[4*n + l - 4] = won[n][p][l] & first_won[n][offer_lane[n][p][l]];
+          terms[4*n + l - 4] = won_in[n][p][l] & first_won[n][lane_in[n][p][l]];
         end
       end
       void_read[p] = |terms;

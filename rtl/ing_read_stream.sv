@@ -302,6 +302,23 @@ module ing_read_stream
   // the arbiter selects them in parallel with its own choice of the level.
   logic [3:0]           level_hit  [8][8];   // [pair][level], lane
   logic [3:0]           level_lane [8][8];
+  logic                 levels_out [8][8];   // [pair][level]
+  logic [1:0]           lane_out   [8][8];
+  logic [6:0]           row_out    [8][8];
+  logic [7:0]           won_in     [8];      // [pair], level
+
+  // The offers are built in unpacked arrays and wired to the packed ports,
+  // and the won levels come in the same way, so that each write or read
+  // takes a loop index in one packed dimension only.
+  // Icarus elaborates no more than that.
+  for (genvar p = 0; p < 8; p++) begin : g_offer_out
+    for (genvar l = 0; l < 8; l++) begin : g_level
+      assign offer_levels[p][l] = levels_out[p][l];
+      assign offer_lane[p][l]   = lane_out[p][l];
+      assign offer_row[p][l]    = row_out[p][l];
+    end
+    assign won_in[p] = won[p];
+  end
 
   // lowest lane per level
   always_comb begin
@@ -314,11 +331,11 @@ module ing_read_stream
       end
       for (int l = 0; l < 8; l++) begin
         level_lane[p][l]   = level_hit[p][l] & ~(level_hit[p][l] - 4'd1);
-        offer_levels[p][l] = |level_hit[p][l];
-        offer_lane[p][l]   = {level_lane[p][l][2] | level_lane[p][l][3], level_lane[p][l][1] | level_lane[p][l][3]};
-        offer_row[p][l]    = '0;
+        levels_out[p][l] = |level_hit[p][l];
+        lane_out[p][l]   = {level_lane[p][l][2] | level_lane[p][l][3], level_lane[p][l][1] | level_lane[p][l][3]};
+        row_out[p][l]    = '0;
         for (int j = 0; j < 4; j++) begin
-          offer_row[p][l] = offer_row[p][l] | ({7{level_lane[p][l][j]}} & row_rank_q[l % 4][j]);
+          row_out[p][l] = row_out[p][l] | ({7{level_lane[p][l][j]}} & row_rank_q[l % 4][j]);
         end
       end
     end
@@ -346,8 +363,8 @@ module ing_read_stream
       logic [31:0] by_second;
       for (int p = 0; p < 8; p++) begin
         for (int r = 0; r < 4; r++) begin
-          by_first[4*p + r]  = won[p][r]     & level_lane[p][r][j];
-          by_second[4*p + r] = won[p][r + 4] & level_lane[p][r + 4][j];
+          by_first[4*p + r]  = won_in[p][r]     & level_lane[p][r][j];
+          by_second[4*p + r] = won_in[p][r + 4] & level_lane[p][r + 4][j];
         end
       end
       first_won[j]  = |by_first;
