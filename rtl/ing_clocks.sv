@@ -38,16 +38,20 @@ module ing_clocks (
   logic qtr_divider_q;
   logic half_divider_d;
   logic qtr_divider_d;
-  logic phase_load;
+  logic phase_load_q;
 
-  // While core reset is held, div_sync loads phase 0 for the next cycle.
+  // While core reset is held, div_sync sets phase 0 for the next cycle.
   // Outside reset a mismatch is only flagged, because a correction would cut
-  // a clock pulse.
-  assign phase_load = core_rst & div_sync;
+  // a clock pulse. The load is registered on the clk_core tree and applied
+  // one cycle later as phase 1, since the dividers sit at the clock root and
+  // the div_sync port budget counts from the tree's mean arrival.
+  always_ff @(posedge core_clk) begin
+    phase_load_q <= core_rst & div_sync;
+  end
 
   always_comb begin
-    if (phase_load) begin
-      half_divider_d = 1'b1;
+    if (phase_load_q) begin
+      half_divider_d = 1'b0;
       qtr_divider_d  = 1'b1;
     end else begin
       half_divider_d = ~half_divider_q;
@@ -97,8 +101,8 @@ module ing_clocks (
   logic       phase_error_q;
 
   always_ff @(posedge core_clk) begin
-    if (phase_load) begin
-      core_phase_q <= 2'd0;
+    if (phase_load_q) begin
+      core_phase_q <= 2'd1;
     end else begin
       core_phase_q <= core_phase_q + 2'd1;
     end
@@ -165,7 +169,7 @@ module ing_clocks (
   logic half_rst_core_q;
 
   always_ff @(posedge core_clk) begin
-    if (phase_load || core_phase_q[0]) begin
+    if (core_phase_q[0] && !phase_load_q) begin
       half_rst_core_q <= ~half_sync_n | core_rst_q;
     end
   end
