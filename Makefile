@@ -57,7 +57,9 @@ SYNTH_INPUTS     := $(RTL) design.json flow/config.mk flow/synth_keep.tcl $(FUNC
 
 ALIGN_POSITIONS  ?= 8
 
-$(eval $(call stamp,1_synth,$(SYNTH_INPUTS),ALIGN_POSITIONS=$(ALIGN_POSITIONS) DONT_USE_CELLS=$(DONT_USE)))
+SYNTH_KEEP       ?= 0
+
+$(eval $(call stamp,1_synth,$(SYNTH_INPUTS),ALIGN_POSITIONS=$(ALIGN_POSITIONS) SYNTH_KEEP=$(SYNTH_KEEP) DONT_USE_CELLS=$(DONT_USE)))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha256
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
