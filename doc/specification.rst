@@ -473,7 +473,10 @@ Both dividers are registers clocked after the clk_core root multiplexer, next
 to the clk_core pin. clk_half and clk_qtr rise together on one clk_core rising
 edge, and the generated clocks are defined on a cell after each divider
 register rather than on its output pin. While rst_core_n is asserted the
-dividers load their phase from div_sync. Outside that reset they run freely
+dividers load their phase from div_sync. div_sync is first registered by a
+flip-flop on the clk_core tree, and the dividers take the phase that it gives
+one cycle later, so that the port is timed to a leaf register like every
+other clk_core input, not to the dividers at the root. Outside that reset they run freely
 and never stop. A later disagreement with div_sync sets STATUS.phase_error and
 is not corrected, because a correction would cut a clock pulse. The divided
 clocks therefore always match the top's own clk_half and clk_qtr, including
