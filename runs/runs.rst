@@ -123,3 +123,45 @@ where the run reached the stage that measures them.
      - not run
      - not run
      - 204,723 before the FF shift pass, 48,115
+   * - synthtrial1
+     - flow/synth_keep.tcl without its two memory mapping lines, so that
+       the flip-flops are kept and the memories mapped in the usual step
+       (a trial edit, not committed)
+     - detailed placement
+     - -109.9 / +226.8 / +35.6
+     - -150,815
+     - not run
+     - none
+     - not run
+     - 144,353, 48,115
+   * - main6
+     - commit 7d665f7's synthesis and RTL, power grid of 068d645, flow of
+       11d5b04 (tree margins 10, 5, 30 and 10 ps)
+     - clock tree repair, shift mode at FF (stopped with the machine)
+     - -98.7 clk_core placed; -134.7 after the tree repair at SS
+     - -140,284 placed; -173,177 after the tree repair
+     - +1.4 at SS, +3.6 at FF (func passes)
+     - none after placement
+     - not run
+     - 138,969 at synthesis, 11,753 and 17,115 added by the func passes, 48,115
+   * - ecotrial
+     - run main3's routed database and parasitics, ECO of 11d5b04 (SLVT
+       swaps, slew splits, route pass along kept global routes)
+     - repair passes on main3; route pass on main3e's repair passes,
+       extracted
+     - -32.3 clk_core after the swaps (routed parasitics)
+     - -156
+     - +9.7 at SS, +0.9 at FF after the route pass
+     - none
+     - 0 violations in detailed routing
+     - 9,694 added by the repair passes, 48,115
+   * - main7
+     - commit c1f18ba: the platform's synthesis, without the flip-flops
+       kept, on the RTL and flow of main6
+     - clock tree repair, func mode at SS (stopped with the machine)
+     - -2.2 / +172.0 / +266.5 placed; -152.1 clk_core when the tree repair started
+     - -7 placed
+     - not run
+     - none after placement
+     - not run
+     - 138,575 at synthesis, 48,115

@@ -114,7 +114,7 @@ each needs every bench run to pass and test=workload_x1 does not.
   breaks the slew limit is split by place behind new buffers. If any net
   changed, the route pass routes only those nets globally again and then
   routes the whole block in detail along the global routes. Tried on run
-  main3's routed database (runs/main6.rst, section 4), the swaps took
+  main3's routed database (runs/main6.rst, section 3), the swaps took
   clk_core from -97.7 to -32.3 ps at SS (TNS -58,639 to -156 ps, SLVT
   12.4%), and the route pass kept clk_core insertion at 373.3 ps with hold
   at +9.7 ps at SS and +0.9 ps at FF. The route pass with fresh global
@@ -124,13 +124,16 @@ each needs every bench run to pass and test=workload_x1 does not.
   Tree margins were lowered again after run main5, whose 60,613 hold
   buffers overflowed global routing.
 - The sign-off command's clocks, sdc, constrained and exceptions checks wait
-  on its constraint audit, which traces each of the 3,777 ports alone, twice
-  in each mode. On run main3 it traced 28.8 ports a minute. Tried again on
-  run main3e (`--only clocks`), the func mode audit took 1 h 57 min, so a
-  whole run needs about 5 hours. These checks and the record check have not
-  reported yet and stand in `signoff/pending` as tool rows. Meanwhile the
-  early run in CI passes sdc, constrained and exceptions on the placed
-  database, and flow/clock_report.tcl measures the trees.
+  on its constraint audit, which traces each of the 3,777 ports alone,
+  before and after the exceptions, in each mode. Run on run main3e with
+  `--only clocks` on two cores, it took 4 h 48 min, and the clocks check
+  failed port_skew at the two divider registers (0.321 ns at SS against
+  0.05 ns) and passed its other 13 items. That failure led to the fourth
+  RTL change after freeze. The sdc, constrained, exceptions and record
+  checks have not reported yet and stand in `signoff/pending` as tool rows,
+  because they need a run of about that length on a routed database.
+  Meanwhile the early run in CI passes sdc, constrained and exceptions on
+  the placed database, and flow/clock_report.tcl measures the trees.
 - The timing models (`make views`) time every data port from the clk_core
   pin. OpenROAD's write_timing_model drops the paths of clocks generated
   inside the block, so the view stage measures the ports on clk_half and
@@ -198,6 +201,30 @@ synthesized netlist the rtl check then passes (16 of 81,717 points rest on
 random cycles), for 215 more cells (138,969). Runs main4p and main5 predate
 both changes, which reach the layout at the next synthesis.
 
+That netlist placed at -98.7 ps on clk_core (run main6), where the
+platform's synthesis of the same RTL placed at -2.2 ps (run main7). The
+100 ps sit in the read streams' logic as ABC maps it, and their cause has
+not been found (runs/main6.rst, section 1). Synthesis therefore takes the
+platform's script by default, and `make synth SYNTH_KEEP=1` gives the
+netlist that the rtl check pairs. The rtl rows stay in `signoff/pending`.
+
+A fourth change follows from the sign-off clocks check on run main3e,
+which failed port_skew at the two divider registers (0.321 ns at SS
+against 0.05 ns), and from run main7's tree stage, which started at
+-152.1 ps on the divide-by-4 register's input. The dividers sit at the
+clock root, about 375 ps ahead of the mean leaf, while the div_sync budget
+counts from the mean arrival. div_sync is now registered by a flip-flop on
+the clk_core tree, and the dividers load the phase one cycle later.
+`scripts/divider_phase.sh` passes in all four release phases and every
+bench log is unchanged (15 of 16 runs pass, test=workload_x1 at 124.240).
+
+Separately, `scripts/xprop.sh` could not elaborate the RTL in Icarus from
+the reader's per-level offers on (74 errors), because Icarus takes a loop
+index in only one packed dimension of an array. The offers now pass
+through unpacked copies, a Yosys equivalence proof (equiv_simple and
+equiv_induct) shows both reader modules unchanged, and the script passes
+again.
+
 ## Checks of the project's own
 
 The sign-off command checks function, logic, timing, layout and the decks. The
@@ -249,7 +276,8 @@ The make targets are listed below.
 | Target | Result |
 |---|---|
 | `make` or `make place` | Synthesis, floorplan, placement, repair and the placed report, then the floorplan check |
-| `make synth` | `results/1_synth.v` and `1_synth.odb` from ORFS synthesis |
+| `make synth` | `results/1_synth.v` and `1_synth.odb` from ORFS synthesis with the platform's script |
+| `make synth SYNTH_KEEP=1` | The same with every RTL flip-flop kept as a cell of its own (`flow/synth_keep.tcl`), the netlist that the rtl check pairs |
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
