@@ -33,10 +33,10 @@ export ADDITIONAL_LIBS        = $(PLATFORM_VIEWS)/lib/NLDM/fakeregfile_128x64.li
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
-# The platform's synthesis maps for speed and merges equal flip-flops.
-# SYNTH_KEEP = 1 keeps every RTL flip-flop as its own cell instead, so that
-# the sign-off rtl check pairs every register, at about 100 ps of clk_core
-# setup after placement (runs synthtrial1 and main7).
+# The platform's synthesis maps memories in its fine step, under register
+# names that the sign-off rtl check cannot pair. SYNTH_KEEP = 1 maps them word
+# by word before the coarse step instead, and the check then pairs every
+# register.
 SYNTH_KEEP                   ?= 0
 ifeq ($(SYNTH_KEEP),1)
 export SYNTH_SCRIPT           = flow/synth_keep.tcl
