@@ -194,19 +194,17 @@ A third change follows from the sign-off rtl check, which could not pair
 it). The four queue bits of the descriptor queue's write register hold a
 constant with no reset, and synthesis tied them off. The queue field is now
 inserted at each macro's write data instead. The bench logs are unchanged.
-With it, synthesis keeps every RTL flip-flop as a one-bit cell of its own
-(flow/synth_keep.tcl), because Yosys merged equal registers across units,
-folded equal top bits of registers, and renamed memory words. On the
-synthesized netlist the rtl check then passes (16 of 81,717 points rest on
-random cycles), for 215 more cells (138,969). Runs main4p and main5 predate
-both changes, which reach the layout at the next synthesis.
-
-That netlist placed at -98.7 ps on clk_core (run main6), where the
-platform's synthesis of the same RTL placed at -2.2 ps (run main7). The
-100 ps sit in the read streams' logic as ABC maps it, and their cause has
-not been found (runs/main6.rst, section 1). Synthesis therefore takes the
-platform's script by default, and `make synth SYNTH_KEEP=1` gives the
-netlist that the rtl check pairs. The rtl rows stay in `signoff/pending`.
+With it, synthesis at first kept every RTL flip-flop as a one-bit cell of
+its own, and the rtl check passed on the synthesized netlist (16 of 81,717
+points rest on random cycles). That netlist placed at -98.7 ps on clk_core
+(run main6), where the platform's synthesis of the same RTL placed at
+-2.2 ps (run main7), although both time alike at synthesis (run
+synthcause). The same run found that the check needs only the memories
+mapped to flip-flops word by word before Yosys's coarse step, and accepts
+merged registers. `make synth SYNTH_KEEP=1` now does that mapping alone
+(flow/synth_keep.tcl). Synthesis takes the platform's script by default,
+whose netlist fails the check on 3,304 memory words, so the rtl rows stay
+in `signoff/pending`.
 
 A fourth change follows from the sign-off clocks check on run main3e,
 which failed port_skew at the two divider registers (0.321 ns at SS
@@ -277,7 +275,7 @@ The make targets are listed below.
 |---|---|
 | `make` or `make place` | Synthesis, floorplan, placement, repair and the placed report, then the floorplan check |
 | `make synth` | `results/1_synth.v` and `1_synth.odb` from ORFS synthesis with the platform's script |
-| `make synth SYNTH_KEEP=1` | The same with every RTL flip-flop kept as a cell of its own (`flow/synth_keep.tcl`), the netlist that the rtl check pairs |
+| `make synth SYNTH_KEEP=1` | The same with the memories mapped to flip-flops word by word before the coarse step (`flow/synth_keep.tcl`), the netlist that the rtl check pairs |
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
