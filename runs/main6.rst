@@ -1,6 +1,6 @@
-=====================================================
+==============================================================
 Run main6: the paired synthesis from the start, and ECO trials
-=====================================================
+==============================================================
 
 This run starts from synthesis with every change since run main3: the reader
 changes after freeze, the descriptor queue's write data, the synthesis that

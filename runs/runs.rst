@@ -165,3 +165,35 @@ where the run reached the stage that measures them.
      - none after placement
      - not run
      - 138,575 at synthesis, 48,115
+   * - synthcause
+     - commit 8fb87ff and the netlists of commit 7d665f7, synthesis only,
+       four synthesis variants timed in OpenSTA
+     - synthesis
+     - +134.1 platform, +130.2 flip-flops kept, +149.5 memories mapped
+       early (pin loads, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 137,735 to 139,548, not placed
+   * - main8
+     - commit 8fb87ff: the platform's synthesis, div_sync registered
+       before the dividers
+     - MAIN8_STAGE
+     - +0.4 / +234.6 / +214.3 placed; +0.2 clk_core after the tree repair
+       at SS; MAIN8_WNS
+     - 0 placed; MAIN8_TNS
+     - +10.0 at SS, +0.9 at FF after the tree repair; MAIN8_HOLD
+     - none after placement; MAIN8_OVERFLOW
+     - MAIN8_DRC
+     - 137,735 at synthesis, 143,546 placed, 33,804 hold buffers in the
+       tree passes, 48,115
+   * - main9p
+     - commit 7f47b0b with SYNTH_KEEP=1: memories mapped early
+     - detailed placement
+     - -28.4 / +216.0 / +214.2
+     - -6,618
+     - not run
+     - none
+     - not run
+     - 139,328 at synthesis, 144,029 placed, 48,115

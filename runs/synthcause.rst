@@ -1,6 +1,6 @@
-=========================================================
+=====================================================
 Run synthcause: the setup cost of the kept flip-flops
-=========================================================
+=====================================================
 
 Run main6 placed the netlist that kept every RTL flip-flop as a one-bit
 cell at -98.7 ps on clk_core, and run main7 placed the platform's netlist
@@ -96,10 +96,45 @@ coarse step. The platform's netlist fails only on memory words. With
 SYNTH_KEEP = 1, synthesis now does that mapping alone, without the one-bit
 split and the keep attribute (flow/synth_keep.tcl).
 
-3 Not checked
+3 Placement of the early memory mapping (run main9p)
+====================================================
+
+Run main9p placed the early memory mapping variant with the flow of run
+main8 (commit 7f47b0b, `make place SYNTH_KEEP=1`). The placement repair
+started at -244.5 ps at 2,477 endpoints and stopped at -28.5 ps at 935.
+The placed reports compare as follows (SS, ideal clocks, func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main8, platform
+     - main9p, memories mapped early
+   * - clk_core worst setup (ps)
+     - +0.4
+     - -28.4, 941 endpoints, TNS -6,618.4
+   * - clk_half / clk_qtr worst setup (ps)
+     - +234.6 / +214.3
+     - +216.0 / +214.2
+   * - Cells, taps aside
+     - 143,546
+     - 144,029
+   * - Utilization
+     - 54.6%
+     - 54.7%
+   * - SLVT share
+     - 7.1%
+     - 8.0%
+
+The variant placed 28 ps worse than the platform's netlist and 70 ps
+better than the kept flip-flops of run main6. With ABC's spread of tens of
+ps between netlists of one RTL, one placement does not show whether the
+early mapping itself costs setup. The platform's synthesis stays the
+default, and SYNTH_KEEP = 1 gives the netlist that the rtl check pairs.
+
+4 Not checked
 =============
 
-- Placed timing of the early memory mapping variant, which run main9p
-  measures.
-- The bench, gate-level simulation and equivalence on that netlist.
+- The bench, gate-level simulation and equivalence on the early mapping
+  netlist.
 - The variant that splits without keep was not synthesized.

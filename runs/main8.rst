@@ -1,0 +1,141 @@
+================================================================
+Run main8: the platform's synthesis with the registered div_sync
+================================================================
+
+This run starts from synthesis with the RTL of commit 8fb87ff, which
+registers div_sync on the clk_core tree before the dividers, and with the
+platform's synthesis script, which is now the default. Its flow is run
+main6's (tree margins 10, 5, 30 and 10 ps, routing in two stages, the ECO
+with SLVT swaps and kept global routes). Runs main6 and main7 were lost
+with their build folders when the machine was stopped, so this run also
+stands in for run main7.
+
+1 Synthesis and placement
+=========================
+
+Synthesis gave 137,735 cells in 12 minutes. Global placement took 19
+minutes. The placement repair found 2,423 clk_core endpoints failing at
+SS, with the worst at -191.1 ps in a read stream's queue, and ended at
++0.021 ps after resizing 1,088 cells (860 of them threshold swaps) and
+adding 82 buffers. The placed report reads as follows (SS, ideal clocks,
+func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run main7 (before the div_sync register)
+     - Run main8
+   * - clk_core worst setup
+     - -2.2 ps, 11 endpoints
+     - +0.4 ps
+   * - clk_half worst setup
+     - +172.0 ps
+     - +234.6 ps
+   * - clk_qtr worst setup
+     - +266.5 ps
+     - +214.3 ps
+   * - Cells, taps aside
+     - 138,575 at synthesis
+     - 137,735 at synthesis, 143,546 placed
+   * - Utilization
+     - not kept
+     - 54.6%
+   * - SLVT share
+     - not kept
+     - 7.1%
+   * - Global route overflow
+     - none
+     - none
+
+The floorplan check, the constraint and supply checks after global
+placement in both modes, and the early sign-off run (lock, placement,
+exceptions, constrained and sdc) all pass on this placement, as in CI.
+The sixteen chains hold 13 clk_core chains of 1,739 to 1,741 flip-flops,
+2 clk_half chains of 1,281 and 1,282, and one clk_qtr chain of 84.
+
+2 Clock trees
+=============
+
+The trees were built in 8 min 40 s. The stage's report gave a mean
+clk_core arrival of 374.4 ps at SS and a latest of 406.5 ps before any
+repair. The repair passes then ran one session per mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Before (ps)
+     - After (ps)
+     - Cells added
+     - Time
+   * - func, SS
+     - setup -55.1 at 1,846 endpoints, hold -307.9 at 3,137
+     - setup +0.2, hold +10.0
+     - 7,056 hold buffers, 93 other buffers, 844 cells resized
+     - 1 h 55 min
+   * - func, FF
+     - hold misses at 9,506 endpoints
+     - hold +0.9
+     - 16,707
+     - 6 min
+   * - shift, SS
+     - hold misses at 3,052 endpoints
+     - hold +30.0
+     - 3,042, and 59 buffers on 31 nets for slew
+     - 8 min
+   * - shift, FF
+     - hold misses at 4,855 endpoints
+     - hold +10.0
+     - 6,999
+     - 8 min
+
+The setup pass started at -55.1 ps in a read stream's queue, where run
+main7 had started at -152.1 ps on the divider input. The registered
+div_sync took that path out, and the worst paths left were the reader's.
+The four passes added 33,804 hold buffers, against 33,926 for run main3,
+which routed without overflow. The func pass at FF ended 4.1 ps short of
+its 5 ps margin.
+
+The project's clock report on the tree database, with parasitics estimated
+from placement, reads as follows.
+
+.. code-block:: text
+
+   Clocks of kimzeyite_ing at slow, func mode, 4_cts.odb
+     clock     registers      min     mean      max     skew    limit
+     clk_core      22616    314.2    348.6    379.3     65.1      350
+     clk_half       2563    359.6    383.5    406.1     46.4      420
+     clk_qtr          84    351.7    356.5    359.5      7.8      420
+     launch    capture     pairs    least greatest
+     clk_core  clk_half    12695      8.2     72.7
+     clk_half  clk_core     8281    -61.8     -4.1
+     clk_core  clk_qtr      6724    -17.6     15.7
+     clk_qtr   clk_core      608    -11.2     16.8
+     setup worst     -9.3  total     -254.2
+     hold  worst     29.8  total        0.0
+   FAIL clk_core insertion 379.3 ps above 350 ps
+
+   Clocks of kimzeyite_ing at fast, func mode, 4_cts.odb
+     clk_core      22616    209.6    236.0    268.0     58.4      350
+     clk_half       2563    244.4    258.2    288.6     44.2      420
+     clk_qtr          84    210.0    216.3    219.6      9.6      420
+     setup worst    176.3  total        0.0
+     hold  worst      8.1  total        0.0
+   PASS every clock target at fast
+
+Every crossing pair is within 80 ps at both corners, and so is the skew
+inside each domain. The latest clk_core register is 29.3 ps over the
+350 ps limit at SS, as in every run so far. The divider path costs about
+134 ps at SS, and the limit was derived for a core of about 25,900 um2,
+where this one is 48,115 um2.
+
+3 Routing
+=========
+
+ROUTE_SECTION
+
+4 Not checked
+=============
+
+NOT_CHECKED
