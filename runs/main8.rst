@@ -133,9 +133,31 @@ where this one is 48,115 um2.
 3 Routing
 =========
 
-ROUTE_SECTION
+Pin access and global routing took 20 minutes. The global router needed
+7 of its 50 extra iterations to remove the first pass's overflow, and
+ended with none on any layer, where run main5, with 60,613 hold buffers,
+had slowed to 7 minutes an iteration and was stopped at 18. The final
+congestion report reads as follows.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              861771        463101           53.74%             0 /  0 /  0
+   M3             1232848        787212           63.85%             0 /  0 /  0
+   M4             1146662        402478           35.10%             0 /  0 /  0
+   M5             1157558        599689           51.81%             0 /  0 /  0
+   M6              953524        198851           20.85%             0 /  0 /  0
+   M7              901536        273612           30.35%             0 /  0 /  0
+   Total          6253899       2724943           43.57%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1903407 um
+   [INFO GRT-0014] Routed nets: 181855
+
+Detailed routing followed in a session of its own, on twelve threads.
+Its first iteration took 17 minutes and left 50,276 violations.
 
 4 Not checked
 =============
 
-NOT_CHECKED
+- Detailed routing to the end, the ECO, the final database and GDS, and the
+  sign-off run, which had not run when this record was written.
+- Setup and hold on routed, extracted parasitics.
