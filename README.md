@@ -99,9 +99,10 @@ each needs every bench run to pass and test=workload_x1 does not.
   div_sync, whose budget counts from the mean clk_core arrival while the
   dividers sit at the root (runs/main3e.rst, section 5). A setup repair on
   the routed parasitics finished no iteration in 40 minutes, so the ECO stage
-  repairs slew and hold only. Two RTL changes after freeze aim at the first
-  two groups (section RTL changes after freeze below) and reach the layout at
-  the next synthesis.
+  repairs setup only by threshold swaps (below). The RTL changes after freeze aim at these
+  groups (section RTL changes after freeze below). Run main8, which has
+  them all, met setup at SS after the tree repair (+0.2 ps on placement
+  parasitics), and its routed figure waits for its detailed routing.
 - At SS the latest clk_core register is 28.5 ps over its 350 ps insertion
   limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
   (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
