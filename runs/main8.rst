@@ -51,6 +51,11 @@ func mode).
 The floorplan check, the constraint and supply checks after global
 placement in both modes, and the early sign-off run (lock, placement,
 exceptions, constrained and sdc) all pass on this placement, as in CI.
+.. figure:: main8_placed.png
+
+   Placed cells of run main8 by unit, from the placed report's picture
+   (flow/picture.py).
+
 The sixteen chains hold 13 clk_core chains of 1,739 to 1,741 flip-flops,
 2 clk_half chains of 1,281 and 1,282, and one clk_qtr chain of 84.
 
@@ -152,12 +157,66 @@ congestion report reads as follows.
    [INFO GRT-0018] Total wirelength: 1903407 um
    [INFO GRT-0014] Routed nets: 181855
 
-Detailed routing followed in a session of its own, on twelve threads.
-Its first iteration took 17 minutes and left 50,276 violations.
+Detailed routing followed in a session of its own, on twelve threads,
+and ended with no violation after five iterations in 1 h 20 min (22.8 GB).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50276.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 7035.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 5347.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 15.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 4)
+   Total wire length = 1578142 um.
+   Total number of vias = 1947617.
+
+The project's clock report on the routed database, extracted, reads as
+follows at SS.
+
+.. code-block:: text
+
+   Clocks of kimzeyite_ing at slow, func mode, 5_route.odb, parasitics extracted
+     clock     registers      min     mean      max     skew    limit
+     clk_core      22616    313.2    357.2    411.3     98.1      350
+     clk_half       2563    357.1    385.8    401.4     44.3      420
+     clk_qtr          84    351.8    360.2    364.4     12.6      420
+     launch    capture     pairs    least greatest
+     clk_core  clk_half    12695    -16.2     77.6
+     clk_half  clk_core     8281    -63.4     26.9
+     clk_core  clk_qtr      6724    -41.5     22.5
+     clk_qtr   clk_core      608    -17.3     34.1
+     setup worst    -83.8  total   -25042.1
+     hold  worst     -4.4  total      -14.7
+   FAIL clk_core insertion 411.3 ps above 350 ps
+   FAIL clk_core skew 98.1 ps above 80 ps
+
+At FF the same report gives the following.
+
+.. code-block:: text
+
+   Clocks of kimzeyite_ing at fast, func mode, 5_route.odb, parasitics extracted
+     clk_core      22616    209.9    244.1    294.2     84.4      350
+     clk_half       2563    242.5    260.6    286.4     43.9      420
+     clk_qtr          84    211.9    221.3    225.9     14.0      420
+     setup worst    196.3  total        0.0
+     hold  worst    -29.3  total    -1072.7
+   FAIL clk_core skew 84.4 ps above 80 ps
+
+Against the tree database's estimates, routing moved the latest clk_core
+register from 379.3 to 411.3 ps while the mean moved by 8.6 ps, so the
+skew inside clk_core grew from 65.1 to 98.1 ps, and setup at SS fell from
+-9.3 to -83.8 ps. Hold fell to -4.4 ps at SS and -29.3 ps at FF, where
+the repair passes had left +10.0 and +0.9 ps. Every crossing pair stays
+within 80 ps at both corners. Which branch
+gained the 32 ps has not been traced yet. The ECO stage comes next. Its
+SLVT swaps took run main3's routed block from -97.7 to -32.3 ps in the
+trial of run main6.
 
 4 Not checked
 =============
 
-- Detailed routing to the end, the ECO, the final database and GDS, and the
-  sign-off run, which had not run when this record was written.
-- Setup and hold on routed, extracted parasitics.
+- The ECO, the final database and GDS, and the sign-off run, which had not
+  run when this record was written.
+- Antennas: the stage's log holds no antenna report, so its check did not
+  run on this database. The routed picture was not drawn.
+- The branch of the clk_core tree that routing made 32 ps later.

@@ -179,13 +179,13 @@ where the run reached the stage that measures them.
    * - main8
      - commit 8fb87ff: the platform's synthesis, div_sync registered
        before the dividers
-     - detailed routing, first iteration
+     - detailed routing, before the ECO
      - +0.4 / +234.6 / +214.3 placed; +0.2 clk_core after the tree repair
-       at SS
-     - 0 placed
-     - +10.0 at SS, +0.9 at FF after the tree repair
+       at SS; -83.8 routed, extracted
+     - 0 placed; -25,042 routed
+     - +10.0 at SS, +0.9 at FF after the tree repair; -4.4 at SS, -29.3 at FF routed
      - none after placement; none at global route after 7 extra iterations
-     - 50,276 after the first detailed routing iteration
+     - 0 violations in detailed routing
      - 137,735 at synthesis, 143,546 placed, 33,804 hold buffers in the
        tree passes, 48,115
    * - main9p

@@ -23,8 +23,11 @@ differently (section 3 of runs/main3e.rst). Run main8 takes the present
 RTL and flow, with the platform's synthesis and the registered div_sync,
 through placement (+0.4 ps on clk_core at SS) and the clock trees, where
 setup is met at SS after the tree repair (+0.2 ps) and every FF clock
-target passes (runs/main8.rst). Its global routing ended with no
-overflow, and its detailed routing, ECO and sign-off come next.
+target passes (runs/main8.rst). It is routed with no overflow and no
+detailed routing violation. Routed and extracted, before the ECO, it
+misses setup at SS by 83.8 ps and hold by 4.4 ps at SS and 29.3 ps at FF,
+because routing made part of the clk_core tree 32 ps later. Its ECO, GDS
+and sign-off come next.
 
 ## Targets and results
 
@@ -39,10 +42,10 @@ commit 06b0f95. Run main8 has the present RTL and flow.
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps; -57.1 ps on the frozen RTL | main8; main2 and main3 |
-| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route; -107.2 ps after the ECO's route pass; on the present RTL +0.2 ps after the tree repair, -9.3 ps in the clock report on placement parasitics | main3, main3e, clock report; main8 |
+| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route; -107.2 ps after the ECO's route pass; on the present RTL +0.2 ps after the tree repair, -9.3 ps in the clock report on placement parasitics, -83.8 ps (TNS -25,042 ps) routed before the ECO | main3, main3e, clock report; main8 |
 | clk_half setup at SS, placed | within about 5% of 2.0 ns | +234.6 ps (+229.4 ps on the frozen RTL) | main8; main2 and main3 |
 | clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +214.3 ps (+216.9 ps on the frozen RTL) | main8; main2 and main3 |
-| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)**; +8.0 ps in every ECO repair pass on main3's parasitics, then -16.7 ps at SS and -46.5 ps at FF after the route pass | main3, main3e, clock report |
+| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)**; +8.0 ps in every ECO repair pass on main3's parasitics, then -16.7 ps at SS and -46.5 ps at FF after the route pass; -4.4 ps at SS and -29.3 ps at FF on the present RTL, routed before the ECO | main3, main3e, clock report; main8 |
 | Cells | about 50,000 | **133,304 at synthesis, 140,047 placed, 176,805 routed (open)**; 186,248 after the ECO; 137,735 at synthesis and 143,546 placed on the present RTL | main3, main3e; main8 |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
 | SLVT share | at most 25% of cells | 12.7% at synthesis, 8.6% routed, 8.1% after the ECO; 7.1% placed | main3, main3e, scripts/slvt_share.py; main8, placed report |
@@ -53,10 +56,10 @@ commit 06b0f95. Run main8 has the present RTL and flow.
 | Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main3 |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr; 405.5, 438.5 and 362.3 ps after the ECO's route pass; 379.3, 406.1 and 359.5 ps on the present RTL's trees, placement parasitics | main3, main3e, routed, extracted; main8 |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr; 405.5, 438.5 and 362.3 ps after the ECO's route pass; 379.3, 406.1 and 359.5 ps on the present RTL's trees with placement parasitics, **411.3**, 401.4 and 364.4 ps routed | main3, main3e, routed, extracted; main8 |
 | Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 261.8, 303.8 and 216.3 ps | main3, routed, extracted |
-| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most; **86.5 ps at SS after the ECO's route pass** | main3, main3e, routed, extracted |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF; 106.5 ps and 3,004 pairs at SS after the ECO's route pass; 72.7 ps at SS and 59.2 ps at FF on the present RTL's trees, placement parasitics | main3, main3e, routed, extracted; main8 |
+| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most; **86.5 ps at SS after the ECO's route pass**; **98.1 ps at SS and 84.4 ps at FF in clk_core on the present RTL, routed before the ECO** | main3, main3e, routed, extracted; main8 |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF; 106.5 ps and 3,004 pairs at SS after the ECO's route pass; 72.7 ps at SS and 59.2 ps at FF on the present RTL's trees with placement parasitics, 77.6 ps and 68.8 ps routed | main3, main3e, routed, extracted; main8 |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)**; after the ECO's route pass hold -46.5 ps at FF in both modes | main3; main3e, sign-off timing reports |
 | DRC | no class of error beyond a stock block's | V1.S.3: 167 markers in 107 of 532 windows on main3, none on main3e after the rail via change; **26 V1.M1.EN.1 markers on main3e from that change (open)** | main3, main3e, sign-off runs |
 | LVS, placement, equivalence, crossings, structure | pass | pass | main3 and main3e, sign-off runs |
@@ -102,7 +105,8 @@ each needs every bench run to pass and test=workload_x1 does not.
   repairs setup only by threshold swaps (below). The RTL changes after freeze aim at these
   groups (section RTL changes after freeze below). Run main8, which has
   them all, met setup at SS after the tree repair (+0.2 ps on placement
-  parasitics), and its routed figure waits for its detailed routing.
+  parasitics). Routed, before its ECO, it misses by 83.8 ps, because
+  routing made the latest clk_core register 32 ps later.
 - At SS the latest clk_core register is 28.5 ps over its 350 ps insertion
   limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
   (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
