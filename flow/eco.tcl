@@ -188,6 +188,23 @@ if {$eco_pass ne "route"} {
     }
     lappend lines [format "  SLVT swaps %d in %d rounds, SLVT share %.1f%% of %d cells" $swapped $round \
       [expr {100.0 * ($slvt + $swapped) / $cells}] $cells] [slack_line "after swaps" $scene]
+
+    # Once the swaps leave few failing endpoints, the timer's own setup
+    # repair is quick. On run main8's routed database the swaps stopped after
+    # five rounds at -53.1 ps on six endpoints, the arbiter's read_void_q,
+    # whose paths were SLVT from end to end; repair_timing then took them to
+    # +2.6 ps in 137 s (57 cells resized, 2 cloned, 19 pin swaps), with hold
+    # unchanged. The swaps come first because on thousands of failing
+    # endpoints this repair finished no iteration in 40 minutes.
+    if {[sta::worst_slack_scene $scene max] < 0} {
+      set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+      if {$failing < 1000} {
+        repair_timing -setup -setup_margin 5 -max_passes 20
+        lappend lines [format "  setup repair on %d failing endpoints" $failing] [slack_line "after repair" $scene]
+      } else {
+        lappend lines "  setup repair skipped: 1000 or more failing endpoints after the swaps"
+      }
+    }
   }
 
   # ---------------------------------------------------------------- slew and hold
