@@ -73,10 +73,12 @@ $(eval $(call back_end_stage,5_route,flow/detail_route.tcl,$(RESULTS)/5_1_global
 route: $(RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------- ECO
-# Repair on the routed database, one session per mode and corner, then one
-# session that routes the block again.
+# Repair on the routed database, one session per mode and corner, with the
+# timer's setup repair at SS in a session of its own after the threshold
+# swaps, then one session that routes the block again.
 $(eval $(call back_end_stage,5_3_eco_func_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_route.odb $(FUNC_SDC),ECO_PASS=func_slow))
-$(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
+$(eval $(call back_end_stage,5_3_eco_setup_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=setup_slow))
+$(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_setup_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
 $(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_4_eco_func_fast.odb $(SHIFT_SDC),ECO_PASS=shift_slow))
 $(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
 $(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))

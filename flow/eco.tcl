@@ -8,12 +8,13 @@ set_thread_count 4
 suppress_message STA 1212
 suppress_message ORD 2056
 
-# One session per mode and corner, as after the tree: func at SS, func at
-# FF, shift at SS and at FF. Cells are added and legalized in those passes,
+# One session per mode and corner, as after the tree: func at SS, the
+# timer's setup repair at SS, func at FF, shift at SS and at FF. Cells are
+# added and legalized in those passes,
 # on the routed parasitics of 5_route, and the route pass then routes the
 # design again.
 set eco_pass   $::env(ECO_PASS)
-set pass_order {func_slow 5_3_eco_func_slow func_fast 5_4_eco_func_fast shift_slow 5_5_eco_shift_slow shift_fast 5_6_eco_shift_fast route 5_eco}
+set pass_order {func_slow 5_3_eco_func_slow setup_slow 5_3_eco_setup_slow func_fast 5_4_eco_func_fast shift_slow 5_5_eco_shift_slow shift_fast 5_6_eco_shift_fast route 5_eco}
 set pass_index [lsearch -exact [dict keys $pass_order] $eco_pass]
 if {$pass_index < 0} {
   error "unknown ECO_PASS $eco_pass"
@@ -101,7 +102,7 @@ proc group_centre {iterms} {
 
 # ---------------------------------------------------------------- repair passes
 if {$eco_pass ne "route"} {
-  set repair_mode   [lindex [split $eco_pass _] 0]
+  set repair_mode   [dict get {func_slow func setup_slow func func_fast func shift_slow shift shift_fast shift} $eco_pass]
   set repair_corner [lindex [split $eco_pass _] 1]
 
   read_corner $repair_corner
@@ -189,20 +190,27 @@ if {$eco_pass ne "route"} {
     lappend lines [format "  SLVT swaps %d in %d rounds, SLVT share %.1f%% of %d cells" $swapped $round \
       [expr {100.0 * ($slvt + $swapped) / $cells}] $cells] [slack_line "after swaps" $scene]
 
-    # Once the swaps leave few failing endpoints, the timer's own setup
-    # repair is quick. On run main8's routed database the swaps stopped after
-    # five rounds at -53.1 ps on six endpoints, the arbiter's read_void_q,
-    # whose paths were SLVT from end to end; repair_timing then took them to
-    # +2.6 ps in 137 s (57 cells resized, 2 cloned, 19 pin swaps), with hold
-    # unchanged. The swaps come first because on thousands of failing
-    # endpoints this repair finished no iteration in 40 minutes.
+  }
+
+  # ---------------------------------------------------------------- setup repair
+  # Once the swaps leave few failing endpoints, the timer's own setup repair
+  # is quick. It runs in a session of its own after the swaps: in the swap
+  # session, after extraction and the swaps, its first pin swap stopped
+  # OpenROAD with a segmentation fault in the global router's net callback
+  # (run main8). On run main8's routed database the swaps stopped after five
+  # rounds at -53.1 ps on six endpoints, the arbiter's read_void_q, whose
+  # paths were SLVT from end to end; repair_timing then took them to +2.6 ps
+  # in 137 s (57 cells resized, 2 cloned, 19 pin swaps), with hold unchanged.
+  # The swaps come first because on thousands of failing endpoints this
+  # repair finished no iteration in 40 minutes.
+  if {$eco_pass eq "setup_slow"} {
     if {[sta::worst_slack_scene $scene max] < 0} {
       set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
       if {$failing < 1000} {
         repair_timing -setup -setup_margin 5 -max_passes 20
         lappend lines [format "  setup repair on %d failing endpoints" $failing] [slack_line "after repair" $scene]
       } else {
-        lappend lines "  setup repair skipped: 1000 or more failing endpoints after the swaps"
+        lappend lines "  setup repair skipped: 1000 or more failing endpoints"
       }
     }
   }
@@ -302,7 +310,7 @@ set_propagated_clock [all_clocks]
 
 # Where no repair pass changed a net, the routed wires stand as they are.
 set changed {}
-foreach pass {5_3_eco_func_slow 5_4_eco_func_fast 5_5_eco_shift_slow 5_6_eco_shift_fast} {
+foreach pass {5_3_eco_func_slow 5_3_eco_setup_slow 5_4_eco_func_fast 5_5_eco_shift_slow 5_6_eco_shift_fast} {
   set changed_file [open $results_dir/${pass}_changed_nets.txt]
   lappend changed {*}[read $changed_file]
   close $changed_file
