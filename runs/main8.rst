@@ -207,10 +207,43 @@ register from 379.3 to 411.3 ps while the mean moved by 8.6 ps, so the
 skew inside clk_core grew from 65.1 to 98.1 ps, and setup at SS fell from
 -9.3 to -83.8 ps. Hold fell to -4.4 ps at SS and -29.3 ps at FF, where
 the repair passes had left +10.0 and +0.9 ps. Every crossing pair stays
-within 80 ps at both corners. Which branch
-gained the 32 ps has not been traced yet. The ECO stage comes next. Its
-SLVT swaps took run main3's routed block from -97.7 to -32.3 ps in the
-trial of run main6.
+within 80 ps at both corners.
+
+The latest clk_core registers were traced from their clock pins to the
+pin, at SS with late arrivals (5% derate), once on the routed database
+with its extracted SPEF and once on the tree database with the tree
+stage's estimate (clock wires at M5's resistance). The 200 latest
+registers hang on eight leaf buffers (clkbuf_leaf_57, 132, 374 to 378 and
+408), 10 to 30 registers each. The latest of them, the reader's
+u_reader.g_stream[0].u_stream.pair_hot_q[2][3], is reached through five
+tree levels that wander across the west half of the core: from the root
+buffer at (87.9, 136.1) um to (60.8, 103.7), (21.2, 84.8), (25.2,
+136.4), (34.9, 138.0) and the leaf buffer at (55.3, 127.7). Late output
+arrival at each buffer, in ps:
+
+.. code-block:: text
+
+   buffer                        tree database   routed   change
+   clkbuf_0_core_clk_regs                202.1    200.2     -1.9
+   clkbuf_1_0_0_core_clk_regs            238.9    235.0     -3.9
+   clkbuf_3_1_0_core_clk_regs            282.0    291.8     +9.8
+   clkbuf_5_7_0_core_clk_regs            320.7    333.9    +13.2
+   clkbuf_6_15__f_core_clk_regs          349.3    362.5    +13.2
+   clkbuf_leaf_132_core_clk_regs         387.3    404.4    +17.1
+   register clock pin                    408.4    442.5    +34.1
+
+Of the 34 ps, 13.7 ps come on the 59 um net from level 1 to level 3 and
+17 ps on the leaf net, 30 loads, where the estimate gave 21 ps and the
+extracted wire 38 ps. The trunk and root stages came out as estimated. So
+the estimate of the tree stage is short on long and leaf clock nets,
+which are routed on M4 and up and reach their pins through via stacks,
+and the tree's topology adds about 59 um of detour on this branch.
+Neither is changed in this run. The figures come from
+scripts/clock_trace.tcl, run on 5_route.odb with 5_route.spef and on
+4_cts.odb.
+
+The ECO stage comes next. Its SLVT swaps took run main3's routed block
+from -97.7 to -32.3 ps in the trial of run main6.
 
 4 Not checked
 =============
@@ -219,4 +252,3 @@ trial of run main6.
   run when this record was written.
 - Antennas: the stage's log holds no antenna report, so its check did not
   run on this database. The routed picture was not drawn.
-- The branch of the clk_core tree that routing made 32 ps later.
