@@ -20,11 +20,111 @@ set stem     [expr {[info exists ::env(CLOCK_STEM)] ? $::env(CLOCK_STEM) : "cloc
 set insertion_limit [dict create clk_core 350.0 clk_half 420.0 clk_qtr 420.0]
 set skew_limit      80.0
 
+# Port registers: the flip-flops that capture an input port through logic,
+# or launch into an output port. The constraints count port budgets from a
+# clock's mean arrival at its registers, so each port register must sit
+# near that mean: within 5% of its clock's period or 30 ps, whichever is
+# more, as the sign-off clocks check asks of ASAP7 blocks (its port_skew
+# item). This stands in for that item while the sign-off command's
+# constraint audit, which the check needs, takes longer than a session.
+set clock_period [dict create clk_core 1000.0 clk_half 2000.0 clk_qtr 4000.0]
+
 # ---------------------------------------------------------------- design
 read_corner $corner
 read_db $database
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
+
+# ---------------------------------------------------------------- port registers
+# Found in the netlist: forward from each input port through combinational
+# cells to flip-flop D inputs, and back from each output port to the
+# flip-flops that drive it. Clock ports, ports held by case analysis in func
+# mode and scan paths (SI, SE) are left out; macros and clock gates end a
+# trace.
+proc is_register {master} {
+  string match SDFH* [$master getName]
+}
+proc ends_trace {master} {
+  expr {[$master isBlock] || [string match TIE* [$master getName]] || [string match ICG* [$master getName]]}
+}
+proc captured_by {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {[info exists seen($net)]} continue
+    set seen($net) 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found [$inst getName]
+        }
+      } elseif {![ends_trace $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend waiting [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+proc launched_into {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {[info exists seen($net)]} continue
+    set seen($net) 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        lappend found [$inst getName]
+      } elseif {![ends_trace $master]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend waiting [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+set skipped_ports {clk_core scan_clk scan_mode scan_en}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net  [$bterm getNet]
+  if {$port in $skipped_ports || [string match scan_* $port] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set found [expr {[$bterm getIoType] eq "INPUT" ? [captured_by $net] : [launched_into $net]}]
+  foreach name $found {
+    dict lappend port_registers $name $port
+  }
+}
+
+# A bad input for the port register check: CLOCK_FAULT=1 moves the clock
+# pin of one clk_core port register to the clock root, where the dividers
+# sat before div_sync was registered. The report must then fail.
+if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "1"} {
+  set root_net [[[$block findInst u_clocks.u_core_mux.u_cell] findITerm Y] getNet]
+  foreach name [lsort [dict keys $port_registers]] {
+    if {[string match u_intake* $name]} {
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $root_net
+      puts "CLOCK_FAULT: clock pin of $name moved to [$root_net getName]"
+      break
+    }
+  }
+}
 
 # Routed nets are extracted, placed ones estimated.
 set routed 0
@@ -99,6 +199,9 @@ foreach clock $clocks {
 foreach pin [sta::all_registers -clock_pins] {
   set inst [$pin instance]
   set name [[sta::sta_to_db_inst $inst] getName]
+  if {$name in $dividers} {
+    set divider_pin($name) $pin
+  }
   if {![string match SDFH* [[$inst cell] name]] || $name in $dividers} continue
   dict for {clock time} [clock_arrival $pin] {
     if {$clock ni $clocks} continue
@@ -190,6 +293,45 @@ if {$crossing_misses} {
   lappend failures "$crossing_misses crossing register pairs with more than [format %.0f $skew_limit] ps of skew"
 }
 
+# Port registers against their clock's mean arrival. The dividers are no
+# sinks of the trees; should one be a port register, its own arrival is
+# taken.
+set port_rows {}
+set port_unclocked {}
+dict for {name ports} $port_registers {
+  if {[info exists register_clock($name)]} {
+    set clock   $register_clock($name)
+    set arrival $register_arrival($name)
+  } else {
+    set found [expr {[info exists divider_pin($name)] ? [clock_arrival $divider_pin($name)] : {}}]
+    if {![dict size $found] || [lindex [dict keys $found] 0] ni $clocks} {
+      lappend port_unclocked $name
+      continue
+    }
+    set clock   [lindex [dict keys $found] 0]
+    set arrival [dict get $found $clock]
+  }
+  lassign [statistics $arrivals($clock)] low mean high
+  set limit [tcl::mathfunc::max 30.0 [expr {0.05 * [dict get $clock_period $clock]}]]
+  lappend port_rows [list $name $clock $arrival [expr {$arrival - $mean}] $limit [lindex $ports 0] [llength $ports]]
+}
+set port_rows [lsort -real -decreasing -index 0 [lmap row $port_rows {list [expr {abs([lindex $row 3])}] $row}]]
+set port_rows [lmap entry $port_rows {lindex $entry 1}]
+set port_misses 0
+foreach row $port_rows {
+  if {abs([lindex $row 3]) > [lindex $row 4]} {
+    incr port_misses
+  }
+}
+if {![llength $port_rows]} {
+  lappend failures "no port register found"
+}
+if {[llength $port_unclocked]} {
+  lappend failures "[llength $port_unclocked] port registers without an arrival of a measured clock, first [lindex $port_unclocked 0]"
+} elseif {$port_misses} {
+  lappend failures "$port_misses port registers farther from their clock's mean arrival than 5% of its period or 30 ps"
+}
+
 # ---------------------------------------------------------------- reports
 set csv [open $reports_dir/${stem}_crossings.csv w]
 puts $csv "launch,capture,launch_clock,capture_clock,launch_arrival_ps,capture_arrival_ps,difference_ps"
@@ -262,6 +404,20 @@ puts $report [format "  %-9s %-9s %7s %8s %8s" launch capture pairs least greate
 dict for {clocks_pair differences} $pair_groups {
   lassign [statistics $differences] low mean high
   puts $report [format "  %-9s %-9s %7d %8.1f %8.1f" {*}$clocks_pair [llength $differences] $low $high]
+}
+puts $report "\nPort registers against their clock's mean arrival (ps)"
+puts $report [format "  %-9s %9s %8s %8s %8s" clock registers least greatest limit]
+foreach clock $clocks {
+  set offsets [lmap row $port_rows {if {[lindex $row 1] ne $clock} continue; lindex $row 3}]
+  if {![llength $offsets]} continue
+  puts $report [format "  %-9s %9d %8.1f %8.1f %8.0f" $clock [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [tcl::mathfunc::max 30.0 [expr {0.05 * [dict get $clock_period $clock]}]]]
+}
+foreach row [lrange $port_rows 0 4] {
+  lassign $row name clock arrival offset limit port count
+  puts $report [format "  farthest: %s (%s, port %s%s) %+.1f" [string map {\\ ""} $name] $clock $port \
+    [expr {$count > 1 ? " and [expr {$count - 1}] more" : ""}] $offset]
 }
 puts $report "\nSlack (ps)"
 foreach {side check} {max setup min hold} {
