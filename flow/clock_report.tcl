@@ -41,13 +41,13 @@ source $platform_dir/setRC.tcl
 # flip-flops that drive it. Clock ports, ports held by case analysis in func
 # mode and scan paths (SI, SE) are left out; macros and clock gates end a
 # trace.
-proc is_register {master} {
-  string match SDFH* [$master getName]
-}
 proc ends_trace {master} {
   expr {[$master isBlock] || [string match TIE* [$master getName]] || [string match ICG* [$master getName]]}
 }
-proc captured_by {net} {
+# Forward (downstream) the pins entered are inputs and a register counts at
+# its D pin; backward (upstream) they are outputs and any register counts.
+proc trace_registers {net direction} {
+  lassign [dict get {forward {isInputSignal isOutputSignal} backward {isOutputSignal isInputSignal}} $direction] entered left
   set found {}
   set waiting [list $net]
   while {[llength $waiting]} {
@@ -55,41 +55,17 @@ proc captured_by {net} {
     if {[info exists seen($net)]} continue
     set seen($net) 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm $entered]} continue
       set inst   [$iterm getInst]
       set master [$inst getMaster]
-      if {[is_register $master]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
+      if {[string match SDFH* [$master getName]]} {
+        if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
           lappend found [$inst getName]
         }
       } elseif {![ends_trace $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend waiting [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  lsort -unique $found
-}
-proc launched_into {net} {
-  set found {}
-  set waiting [list $net]
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
-    if {[info exists seen($net)]} continue
-    set seen($net) 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_register $master]} {
-        lappend found [$inst getName]
-      } elseif {![ends_trace $master]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend waiting [$input getNet]
+        foreach next [$inst getITerms] {
+          if {[$next $left] && [$next getNet] ne "NULL"} {
+            lappend waiting [$next getNet]
           }
         }
       }
@@ -104,7 +80,7 @@ foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   set net  [$bterm getNet]
   if {$port in $skipped_ports || [string match scan_* $port] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set found [expr {[$bterm getIoType] eq "INPUT" ? [captured_by $net] : [launched_into $net]}]
+  set found [trace_registers $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
   foreach name $found {
     dict lappend port_registers $name $port
   }
