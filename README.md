@@ -240,8 +240,13 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers, no M1 rail run over 5.4 um without a via | a bank flipped to R0; the grid with the core straps stopped at the 2 um macro halo (a 27 um VSS rail run) |
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
-| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF | four extra buffers ahead of one clk_half leaf buffer |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, standing in for the sign-off clocks check's port_skew item while that check's constraint audit outlasts a session | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
 | `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the routed netlists of runs main3 and main3e (3,402 shift cycles, about 35 minutes each) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
+
+`scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
+latest clk_core registers and traces the latest one's branch to the pin,
+with each buffer's arrival, on a routed database with its SPEF or on the
+tree database with the tree stage's estimate.
 
 ## Tools
 
