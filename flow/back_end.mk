@@ -83,11 +83,16 @@ $(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl $(R
 $(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
 $(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))
 
-eco: $(RESULTS)/5_eco.odb
+# Threshold swaps on the rerouted block where setup at SS misses again,
+# with hold checked at FF after them; no wire changes.
+$(eval $(call back_end_stage,5_7_swap_slow,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_eco.odb $(FUNC_SDC),SWAP_PASS=slow))
+$(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_7_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast))
+
+eco: $(RESULTS)/5_8_swap_fast.odb
 
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_eco.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_8_swap_fast.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 

@@ -1,0 +1,130 @@
+# ============================================================================
+# eco_swap.tcl : threshold swaps on the rerouted database, no new wires
+# ============================================================================
+# After the ECO's route pass, setup at SS can miss again where a hold pass
+# at FF, which sees no SS slack, put hold buffers on a path. On run main8
+# the rerouted block missed by 56.9 ps at SS on clk_qtr to clk_core paths
+# from u_clocks.qtr_rst into the credit counters, all LVT, with four hold
+# buffers of the FF pass on each. A cell that takes its other threshold
+# voltage keeps footprint and pins, so the routed wires stand.
+#
+# SWAP_PASS=slow: extract the rerouted database, then swap the LVT cells of
+# failing setup paths at SS to SLVT, round by round, hold buffers left as
+# they are. SWAP_PASS=fast: time hold at FF on the same parasitics, and give
+# back their LVT cell to swapped cells on any path that then misses hold.
+
+source flow/common.tcl
+source flow/corner.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message ORD 2056
+
+set swap_pass $::env(SWAP_PASS)
+set corner    [dict get {slow slow fast fast} $swap_pass]
+set input     [dict get {slow 5_eco fast 5_7_swap_slow} $swap_pass]
+set output    [dict get {slow 5_7_swap_slow fast 5_8_swap_fast} $swap_pass]
+set spef      $results_dir/5_eco.spef
+set swapped_file $results_dir/5_7_swapped_cells.txt
+
+read_corner $corner
+read_db $results_dir/$input.odb
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set db    [ord::get_db]
+if {$swap_pass eq "slow"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+proc slack_line {label} {
+  format "  %-14s setup worst %8.1f ps  total %10.1f ps  hold worst %8.1f ps  total %10.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
+# The cells on the failing paths of one side, as database instances.
+proc failing_path_insts {side} {
+  set insts [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL"} {
+        dict set insts $inst 1
+      }
+    }
+  }
+  dict keys $insts
+}
+
+set lines [list "Threshold swaps on 5_eco at $corner, func mode, extracted parasitics" [slack_line before]]
+
+if {$swap_pass eq "slow"} {
+  set cells 0
+  set slvt  0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  # The SLVT share stays within 20% of the cells, under the
+  # specification's 25%.
+  set room    [expr {int(0.20 * $cells) - $slvt}]
+  set swapped {}
+  for {set round 0} {$round < 12 && [llength $swapped] < $room} {incr round} {
+    set found 0
+    foreach inst [failing_path_insts max] {
+      set master [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]] || [string match ICG* $master]} continue
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+      set twin [$db findMaster $twin]
+      if {$twin eq "NULL" || [llength $swapped] >= $room} continue
+      $inst swapMaster $twin
+      lappend swapped [$inst getName]
+      incr found
+    }
+    if {!$found} break
+  }
+  lappend lines [format "  SLVT swaps %d in %d rounds, SLVT share %.1f%% of %d cells" [llength $swapped] $round \
+    [expr {100.0 * ($slvt + [llength $swapped]) / $cells}] $cells]
+  set stream [open $swapped_file w]
+  puts $stream [join $swapped \n]
+  close $stream
+} else {
+  # Swapped cells on paths that miss hold at FF go back to LVT, round by
+  # round, until hold is met or no swapped cell is left on a failing path.
+  set stream [open $swapped_file]
+  set swapped [dict create]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name ne ""} {
+      dict set swapped $name 1
+    }
+  }
+  close $stream
+  set returned 0
+  for {set round 0} {$round < 12} {incr round} {
+    set found 0
+    foreach inst [failing_path_insts min] {
+      if {![dict exists $swapped [$inst getName]]} continue
+      regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} twin
+      $inst swapMaster [$db findMaster $twin]
+      dict unset swapped [$inst getName]
+      incr returned
+      incr found
+    }
+    if {!$found} break
+  }
+  lappend lines "  swapped cells given back to LVT for hold: $returned"
+}
+
+lappend lines [slack_line after]
+set report [open $reports_dir/$output.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+write_db $results_dir/$output.odb
