@@ -128,17 +128,19 @@ views: $(RESULTS)/6_final.lef $(RESULTS)/6_final.spef $(RESULTS)/6_final_slow.li
 
 # ---------------------------------------------------------------- clock report
 # One session per corner, SS then FF, on extracted parasitics. A missed
-# target fails the run after both corners are reported.
+# target fails the run after both corners are reported. The target is a
+# mark written only when both pass, so that a failing run keeps its
+# reports and runs again next time.
 $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/6_final.odb $(FUNC_SDC)))
 
-$(REPORTS)/clock_fast.rpt: $(STAMPS)/clock_report.sha256
+$(REPORTS)/clock_report.passed: $(STAMPS)/clock_report.sha256
 	@mkdir -p $(LOGS) $(REPORTS)
 	@status=0; for corner in slow fast; do \
 	  CORNER=$$corner $(TIME) $(BACK_END_OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
-	  cat $(REPORTS)/clock_$$corner.rpt; \
-	done; exit $$status
+	  cat $(REPORTS)/clock_$$corner.rpt || status=1; \
+	done; if [ $$status = 0 ]; then touch $@; fi; exit $$status
 
-clock-report: $(REPORTS)/clock_fast.rpt
+clock-report: $(REPORTS)/clock_report.passed
 
 # The same measurements on the clock tree stage's database.
 clock-report-cts: $(RESULTS)/4_cts.odb

@@ -242,10 +242,159 @@ Neither is changed in this run. The figures come from
 scripts/clock_trace.tcl, run on 5_route.odb with 5_route.spef and on
 4_cts.odb.
 
-The ECO stage comes next. Its SLVT swaps took run main3's routed block
-from -97.7 to -32.3 ps in the trial of run main6.
+4 ECO
+=====
 
-4 Not checked
+The ECO stage ran on the routed database, one session a pass, each on the
+parasitics extracted from 5_route (nets changed by an earlier pass keep
+their old values, and new nets carry pin loads only). Slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Before
+     - After
+     - Cells added
+     - Nets changed
+     - Time
+   * - func, SS: SLVT swaps, slew, hold
+     - setup -83.8 (TNS -25,042.1), hold -4.4
+     - setup -53.1 (TNS -142.8), hold +8.5
+     - 50
+     - 96
+     - 12 min
+   * - func, SS: the timer's setup repair
+     - setup -53.1 on 8 endpoints
+     - setup +2.6, hold +8.5
+     - 6
+     - 81
+     - 8 min
+   * - func, FF: hold
+     - hold -23.5 (TNS -1,006.4)
+     - hold +8.0
+     - 1,515
+     - 2,955
+     - 9 min
+   * - shift, SS: slew and hold
+     - hold +19.7, 8 slew or capacitance misses
+     - hold +19.7, 8 misses on pin-load estimates
+     - 4
+     - 8
+     - 7 min
+   * - shift, FF: hold
+     - hold -11.0 (TNS -59.4)
+     - hold +8.0
+     - 131
+     - 259
+     - 6 min
+
+The swaps changed 4,853 LVT cells on failing paths to their SLVT twins in
+five rounds, and stopped when no failing path had an LVT cell left: the
+SLVT share rose to 10.0% of 179,055 cells. The six endpoints left were the
+arbiter's read_void_q registers, reached from the read streams' first_hot
+registers through the void logic, SLVT from end to end, with the launch
+register's clock 65 ps later than the capture register's. The timer's
+setup repair then resized 57 cells, cloned 2 and swapped pins on 19 (as
+first tried in a scratch session), and took them to +2.6 ps. In the swap
+session it had stopped OpenROAD with a segmentation fault in the global
+router's net callback at its first pin swap, so it runs in a pass of its
+own.
+
+5 Route pass and final database
+===============================
+
+The route pass found 3,363 nets changed by the five passes. The global
+router routed 3,324 of them again in 18 s, with one extra iteration and no
+overflow, and left every other net on its global route of the routing
+stage. With every wire removed, detailed routing followed the global
+routes to no violation after six iterations (51,131, 7,386, 5,201, 160, 2
+and 0), in 1 h 28 min on twelve threads (23.3 GB). Total wire length is
+1,580,272 um with 1,960,106 vias. The final stage placed 549,312 filler
+cells, checked that cells and fillers take every site of the rows, and
+wrote the database, DEF, netlist and GDS (98 s).
+
+The project's clock report on the final database, extracted:
+
+.. code-block:: text
+
+   Clocks of kimzeyite_ing at slow, func mode, 6_final.odb, parasitics extracted
+     clock     registers      min     mean      max     skew    limit
+     clk_core      22616    310.7    352.9    407.6     96.9      350
+     clk_half       2563    358.2    386.7    403.9     45.7      420
+     clk_qtr          84    348.9    357.6    361.9     13.0      420
+     launch    capture     pairs    least greatest
+     clk_core  clk_half    12695    -11.6     80.6
+     clk_half  clk_core     8281    -68.9     21.1
+     clk_core  clk_qtr      6724    -39.7     25.6
+     clk_qtr   clk_core      608    -20.2     34.2
+   Port registers against their clock's mean arrival (ps)
+     clk_core       1047    -17.7     30.4       50
+     clk_half       2561    -28.5     17.2      100
+     clk_qtr          83     -8.7      4.3      200
+     setup worst    -56.9  total     -198.3
+     hold  worst     20.6  total        0.0
+   FAIL clk_core insertion 407.6 ps above 350 ps
+   FAIL clk_core skew 96.9 ps above 80 ps
+   FAIL 1 crossing register pairs with more than 80 ps of skew
+
+   Clocks of kimzeyite_ing at fast, func mode, 6_final.odb, parasitics extracted
+     clk_core      22616    209.8    242.7    293.5     83.7      350
+     clk_half       2563    243.5    261.2    288.5     45.0      420
+     clk_qtr          84    209.5    219.2    223.8     14.3      420
+     clk_core  clk_qtr      6724    -69.4     -5.2
+     clk_half  clk_core     8281    -63.3     25.5
+     clk_core  clk_half    12695    -28.4     62.0
+     clk_qtr   clk_core      608     10.7     61.4
+     clk_core       1047    -15.6     28.5       50
+     clk_half       2561    -17.7     27.3      100
+     clk_qtr          83     -9.8      4.5      200
+     setup worst    193.7  total        0.0
+     hold  worst      2.0  total        0.0
+   FAIL clk_core skew 83.7 ps above 80 ps
+
+Hold is met at both corners. The setup pass's +2.6 ps at SS did not hold
+after the route pass: the worst path now runs from u_clocks.qtr_rst
+(clk_qtr) into the credit unit's header and data counters (clk_core),
+-56.9 ps, all LVT, through eight hold buffers. Four of them (hold67818,
+hold67819, hold67852 and hold67853, about 90 ps) are absent from the
+database of the setup pass, so an ECO hold pass at FF added them after
+the SS passes, which could no longer see them. Five such endpoints and two on the read
+queues (-11.9 ps) make the TNS of -198.3 ps. The FF hold pass had timed
+only FF, where these paths have 190 ps of setup slack. Every port register
+lies within its limit at both corners (30.4 ps against 50 ps at SS), and
+the divider registers are no port registers any more.
+
+6 Threshold swaps on the rerouted block
+=======================================
+
+The swap stage (flow/eco_swap.tcl) then ran on the rerouted database in
+two sessions. At SS it extracted the block and swapped the LVT cells of
+failing setup paths to SLVT, hold buffers left as they were: 102 cells in
+two rounds, SLVT 10.1% of 180,761 cells. At FF it timed hold on the same
+parasitics, ready to give swapped cells back to LVT where hold missed; none
+had to go back. No wire changed, so the final stage wrote the database,
+DEF, netlist and GDS again from the swapped block.
+
+.. code-block:: text
+
+   Threshold swaps on 5_eco at slow, func mode, extracted parasitics
+     before         setup worst    -56.9 ps  total     -198.3 ps  hold worst     20.6 ps
+     SLVT swaps 102 in 2 rounds, SLVT share 10.1% of 180761 cells
+     after          setup worst    -11.5 ps  total      -53.3 ps  hold worst     20.6 ps
+   Threshold swaps on 5_eco at fast, func mode, extracted parasitics
+     before         setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
+     swapped cells given back to LVT for hold: 0
+     after          setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
+
+The six endpoints left at SS are five registers of stream 3's read queue
+(queue_q[22] at -11.5 ps, row_q[78], queue_q[20], row_q[79] and row_q[81]
+down to -3.4 ps), all launched from stream 0's present_valid, and the
+arbiter's read_void_q[6] (-5.3 ps). Their paths are SLVT from end
+to end, so no swap can shorten them; sizing or buffering needs new wires
+and another route pass.
+
+7 Not checked
 =============
 
 - The ECO, the final database and GDS, and the sign-off run, which had not
