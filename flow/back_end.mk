@@ -86,7 +86,7 @@ $(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_6_e
 # Threshold swaps on the rerouted block where setup at SS misses again,
 # with hold checked at FF after them; no wire changes.
 $(eval $(call back_end_stage,5_7_swap_slow,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_eco.odb $(FUNC_SDC),SWAP_PASS=slow))
-$(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_7_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast))
+$(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_eco.odb $(RESULTS)/5_7_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast))
 
 eco: $(RESULTS)/5_8_swap_fast.odb
 

@@ -10,8 +10,9 @@
 #
 # SWAP_PASS=slow: extract the rerouted database, then swap the LVT cells of
 # failing setup paths at SS to SLVT, round by round, hold buffers left as
-# they are. SWAP_PASS=fast: time hold at FF on the same parasitics, and give
-# back their LVT cell to swapped cells on any path that then misses hold.
+# they are. SWAP_PASS=fast: apply those swaps to the rerouted database, time
+# hold at FF on the same parasitics, and give back their LVT cell to
+# swapped cells on any path that then misses hold.
 
 source flow/common.tcl
 source flow/corner.tcl
@@ -21,7 +22,12 @@ suppress_message ORD 2056
 
 set swap_pass $::env(SWAP_PASS)
 set corner    [dict get {slow slow fast fast} $swap_pass]
-set input     [dict get {slow 5_eco fast 5_7_swap_slow} $swap_pass]
+# Both passes read the rerouted database. Extraction orders the wires of
+# the session's database and drops the router's patch rectangles (3,788
+# were left of 329,656 in run main8's DEF, and 25 database shapes were
+# missing from the GDS), so the slow pass's database is kept only for the
+# record, and the fast pass applies the list of swaps to 5_eco itself.
+set input     5_eco
 set output    [dict get {slow 5_7_swap_slow fast 5_8_swap_fast} $swap_pass]
 set spef      $results_dir/5_eco.spef
 set swapped_file $results_dir/5_7_swapped_cells.txt
@@ -96,16 +102,22 @@ if {$swap_pass eq "slow"} {
   puts $stream [join $swapped \n]
   close $stream
 } else {
-  # Swapped cells on paths that miss hold at FF go back to LVT, round by
-  # round, until hold is met or no swapped cell is left on a failing path.
+  # The slow pass's swaps are applied first. Swapped cells on paths that
+  # miss hold at FF then go back to LVT, round by round, until hold is met
+  # or no swapped cell is left on a failing path.
   set stream [open $swapped_file]
   set swapped [dict create]
   foreach name [split [string trim [read $stream]] \n] {
-    if {$name ne ""} {
-      dict set swapped $name 1
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+      error "swap list names $name, which is not an LVT cell of 5_eco"
     }
+    $inst swapMaster [$db findMaster $twin]
+    dict set swapped $name 1
   }
   close $stream
+  lappend lines "  swaps of the slow pass applied: [dict size $swapped]" [slack_line "after swaps"]
   set returned 0
   for {set round 0} {$round < 12} {incr round} {
     set found 0
