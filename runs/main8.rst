@@ -371,10 +371,19 @@ the divider registers are no port registers any more.
 The swap stage (flow/eco_swap.tcl) then ran on the rerouted database in
 two sessions. At SS it extracted the block and swapped the LVT cells of
 failing setup paths to SLVT, hold buffers left as they were: 102 cells in
-two rounds, SLVT 10.1% of 180,761 cells. At FF it timed hold on the same
-parasitics, ready to give swapped cells back to LVT where hold missed; none
-had to go back. No wire changed, so the final stage wrote the database,
-DEF, netlist and GDS again from the swapped block.
+two rounds, SLVT 10.1% of 180,761 cells. At FF it applied that list of
+swaps to the rerouted database and timed hold on the same parasitics,
+ready to give swapped cells back to LVT where hold missed; none had to go
+back. No wire changed, so the final stage wrote the database, DEF, netlist
+and GDS again from the swapped block.
+
+In the stage's first form the FF pass read the SS pass's database. The
+extraction in that session had ordered the wires and dropped the router's
+patch rectangles: the DEF kept 3,788 of 329,656, and the sign-off lvs
+check on that GDS (--only lvs) failed gds/wires with 25 database shapes
+missing from the GDS, first on M2 at (22.794, 16.695) um. The FF pass now
+applies the swaps to the rerouted database itself, and the final DEF has
+all 329,656 patches again. The swap figures are the same in both forms.
 
 .. code-block:: text
 
@@ -384,6 +393,8 @@ DEF, netlist and GDS again from the swapped block.
      after          setup worst    -11.5 ps  total      -53.3 ps  hold worst     20.6 ps
    Threshold swaps on 5_eco at fast, func mode, extracted parasitics
      before         setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
+     swaps of the slow pass applied: 102
+     after swaps    setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
      swapped cells given back to LVT for hold: 0
      after          setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
 

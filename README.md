@@ -12,58 +12,51 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Routed layout of run main3e: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main3e_routed.png)
+![Final layout of run main8: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main8_routed.png)
 
-**The design is not signed off.** It is routed at full size with a GDS (run
-main3), and the ECO stage has run on that database (run main3e). It misses
-setup, hold and some clock targets at SS; the open items below stand in
-`signoff/pending` or in this file. Run main3 remains the best routed
-database for timing, because main3e's route pass routed the clock trees
-differently (section 3 of runs/main3e.rst). Run main8 takes the present
-RTL and flow, with the platform's synthesis and the registered div_sync,
-through placement (+0.4 ps on clk_core at SS) and the clock trees, where
-setup is met at SS after the tree repair (+0.2 ps) and every FF clock
-target passes (runs/main8.rst). It is routed with no overflow and no
-detailed routing violation. Routed and extracted, before the ECO, it
-misses setup at SS by 83.8 ps and hold by 4.4 ps at SS and 29.3 ps at FF,
-because routing made part of the clk_core tree 32 ps later. Its ECO, GDS
-and sign-off come next.
+**The design is not signed off.** Run main8 takes the present RTL and flow
+from synthesis to a routed, filled database and GDS (runs/main8.rst): no
+global routing overflow, no detailed routing violation, hold met at SS
+(+20.6 ps) and FF (+2.0 ps), and clk_core setup at SS short by 11.5 ps at
+six endpoints whose paths are SLVT from end to end (project's clock
+report, extracted). clk_core misses its insertion target at SS (407.6 ps
+against 350) and its skew target at both corners (96.9 ps at SS, 83.7 ps
+at FF), and one crossing register pair is 0.6 ps over 80 ps at SS. The
+sign-off command's results on that database are in runs/main8.rst, and
+every open item is below or in `signoff/pending`. Runs main3 and main3e were the first
+routed databases, of the frozen RTL (runs/main3.rst, runs/main3e.rst).
 
 ## Targets and results
 
-The customer's targets are listed below with the best figure measured on the
-landed repository and the run that gave it. Run records are in `runs/`.
-Figures of runs main3 and main3e after the clock tree come from the RTL of
-commit 06b0f95. Run main8 has the present RTL and flow.
+The customer's targets are listed below with the figure measured on run
+main8 (commit 463a331 for the flow after the route pass, RTL of commit
+691d52e) unless another run is named. Run records are in `runs/`; the
+figures of earlier runs are kept there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Receive throughput, x4 and x2 workloads | at least 128 bytes per cycle | 128.0 | bench, test=workload and test=workload_x2 |
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
-| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps; -57.1 ps on the frozen RTL | main8; main2 and main3 |
-| clk_core setup at SS, routed, extracted | met | **-97.7 ps, TNS -58,639 ps (open)**; -78.5 ps after the tree repair, -91.4 ps at global route; -107.2 ps after the ECO's route pass; on the present RTL +0.2 ps after the tree repair, -9.3 ps in the clock report on placement parasitics, -83.8 ps (TNS -25,042 ps) routed before the ECO | main3, main3e, clock report; main8 |
-| clk_half setup at SS, placed | within about 5% of 2.0 ns | +234.6 ps (+229.4 ps on the frozen RTL) | main8; main2 and main3 |
-| clk_qtr setup at SS, placed | within about 5% of 4.0 ns | +214.3 ps (+216.9 ps on the frozen RTL) | main8; main2 and main3 |
-| Hold, func mode, routed, extracted | met | **-11.1 ps at SS, -16.9 ps at FF, TNS -694 ps (open)**; +8.0 ps in every ECO repair pass on main3's parasitics, then -16.7 ps at SS and -46.5 ps at FF after the route pass; -4.4 ps at SS and -29.3 ps at FF on the present RTL, routed before the ECO | main3, main3e, clock report; main8 |
-| Cells | about 50,000 | **133,304 at synthesis, 140,047 placed, 176,805 routed (open)**; 186,248 after the ECO; 137,735 at synthesis and 143,546 placed on the present RTL | main3, main3e; main8 |
+| clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps | main8, placed report |
+| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at six endpoints (open)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps | main8, clock report |
+| clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +234.6 ps and +214.3 ps | main8, placed report |
+| Hold, func mode, routed, extracted | met | +20.6 ps at SS, +2.0 ps at FF | main8, clock report |
+| Cells | about 50,000 | **137,735 at synthesis, 143,546 placed, 182,059 final (open)** | main8; scripts/slvt_share.py |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 12.7% at synthesis, 8.6% routed, 8.1% after the ECO; 7.1% placed | main3, main3e, scripts/slvt_share.py; main8, placed report |
-| Starting utilization | 48% | 47.4% (59.7% routed, 61.1% after the ECO); 48.6% on the present RTL | main3, main3e, scripts/utilization.tcl; main8, floorplan check |
+| SLVT share | at most 25% of cells | 10.0% final (7.1% placed) | main8, scripts/slvt_share.py |
+| Starting utilization | 48% | 48.6% (61.1% final) | main8, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
-| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main3, floorplan check |
-| Global routing overflow | none | none after placement and at global route; none on the present RTL after 7 extra iterations | main3; main8 |
-| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main3 |
+| Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met | main8, floorplan check |
+| Global routing overflow | none | none after 7 extra iterations; none in the ECO's route pass | main8 |
+| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr | main8, scan stitch report |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **371.7 ps clk_core, 426.9 ps clk_half (open)**, 363.4 ps clk_qtr; 405.5, 438.5 and 362.3 ps after the ECO's route pass; 379.3, 406.1 and 359.5 ps on the present RTL's trees with placement parasitics, **411.3**, 401.4 and 364.4 ps routed | main3, main3e, routed, extracted; main8 |
-| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 261.8, 303.8 and 216.3 ps | main3, routed, extracted |
-| Skew within a domain, SS and FF | at most 80 ps | 56.9 ps at SS, 50.7 ps at FF at most; **86.5 ps at SS after the ECO's route pass**; **98.1 ps at SS and 84.4 ps at FF in clk_core on the present RTL, routed before the ECO** | main3, main3e, routed, extracted; main8 |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **95.0 ps at SS, 908 of 30,989 pairs over (open)**; 70.0 ps at FF; 106.5 ps and 3,004 pairs at SS after the ECO's route pass; 72.7 ps at SS and 59.2 ps at FF on the present RTL's trees with placement parasitics, 77.6 ps and 68.8 ps routed | main3, main3e, routed, extracted; main8 |
-| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **func: setup -97.7 ps at SS, hold -11.1 ps at SS and -16.9 ps at FF; shift: hold -36.6 ps at SS and -25.0 ps at FF (open)**; after the ECO's route pass hold -46.5 ps at FF in both modes | main3; main3e, sign-off timing reports |
-| DRC | no class of error beyond a stock block's | V1.S.3: 167 markers in 107 of 532 windows on main3, none on main3e after the rail via change; **26 V1.M1.EN.1 markers on main3e from that change (open)** | main3, main3e, sign-off runs |
-| LVS, placement, equivalence, crossings, structure | pass | pass | main3 and main3e, sign-off runs |
-| Static IR drop | at most 3% of the supply | **VSS 3.30%, VDD 2.59% (open)** | main3e, sign-off run |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **407.6 ps clk_core (open)**, 403.9 ps clk_half, 357.5 ps clk_qtr | main8, clock report |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 293.5, 288.5 and 222.3 ps | main8, clock report |
+| Skew within a domain, SS and FF | at most 80 ps | **clk_core 96.9 ps at SS and 83.7 ps at FF (open)**; clk_half 45.7 ps, clk_qtr 14.3 ps at most | main8, clock report |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **80.6 ps at SS, 1 of 28,308 pairs over (open)**; 70.9 ps at FF | main8, clock report |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 30.4 ps at SS, 28.5 ps at FF, against 50 ps on clk_core | main8, clock report |
 
 ## RTL freeze
 
@@ -89,55 +82,59 @@ each needs every bench run to pass and test=workload_x1 does not.
   that run fails, the sign-off command's coverage, mutant and gate-level
   checks cannot start (each needs every run to pass), so they are listed
   too.
-- The block is 2.7 times the planned cell count. The gearbox (41,213 cells)
-  and the rest of the reader (about 50,700) hold most of it, against 22,000
-  planned; the aligner has 18,719 and the release unit 11,956. Hold repair at
-  FF added 16,918 buffers, most on the clk_core to clk_half paths into the
-  gearbox.
-- clk_core misses setup: -57.1 ps placed with ideal clocks, -78.5 ps after
-  the tree repair and -97.7 ps routed at SS (run main3). By endpoint, 1,707
-  misses are clk_core paths through the reader's arbitration and port
-  choice, 1,508 are paths launched from the later clk_half tree, the worst
-  from half_rst into the reader's flush, and the dividers miss by up to 62.3 ps from
-  div_sync, whose budget counts from the mean clk_core arrival while the
-  dividers sit at the root (runs/main3e.rst, section 5). A setup repair on
-  the routed parasitics finished no iteration in 40 minutes, so the ECO stage
-  repairs setup only by threshold swaps (below). The RTL changes after freeze aim at these
-  groups (section RTL changes after freeze below). Run main8, which has
-  them all, met setup at SS after the tree repair (+0.2 ps on placement
-  parasitics). Routed, before its ECO, it misses by 83.8 ps, because
-  routing made the latest clk_core register 32 ps later.
-- At SS the latest clk_core register is 28.5 ps over its 350 ps insertion
-  limit, and 23 crossing pairs are up to 2.1 ps over 80 ps of skew
-  (runs/main3.rst). The divider path costs 134 ps at SS, and the targets
-  were derived for a core of about 25,900 um2 where this one is 48,115 um2.
-- The ECO stage (`make eco`, flow/eco.tcl) works on the routed database in
-  one session per mode and corner, and changes only what misses. At SS the
-  LVT cells on failing setup paths take their SLVT twins, which need no new
-  wires. Slew and hold are repaired in every pass, and a net whose own wire
-  breaks the slew limit is split by place behind new buffers. If any net
-  changed, the route pass routes only those nets globally again and then
-  routes the whole block in detail along the global routes. Tried on run
-  main3's routed database (runs/main6.rst, section 3), the swaps took
-  clk_core from -97.7 to -32.3 ps at SS (TNS -58,639 to -156 ps, SLVT
-  12.4%), and the route pass kept clk_core insertion at 373.3 ps with hold
-  at +9.7 ps at SS and +0.9 ps at FF. The route pass with fresh global
-  routes had given 405.5 ps and -46.5 ps at FF (run main3e). The worst path
-  left at SS is the divider's input from div_sync, whose port budget
-  leaves 151 ps from the pin to the divider register at the clock root.
-  Tree margins were lowered again after run main5, whose 60,613 hold
-  buffers overflowed global routing.
-- The sign-off command's clocks, sdc, constrained and exceptions checks wait
-  on its constraint audit, which traces each of the 3,777 ports alone,
-  before and after the exceptions, in each mode. Run on run main3e with
-  `--only clocks` on two cores, it took 4 h 48 min, and the clocks check
-  failed port_skew at the two divider registers (0.321 ns at SS against
-  0.05 ns) and passed its other 13 items. That failure led to the fourth
-  RTL change after freeze. The sdc, constrained, exceptions and record
-  checks have not reported yet and stand in `signoff/pending` as tool rows,
-  because they need a run of about that length on a routed database.
-  Meanwhile the early run in CI passes sdc, constrained and exceptions on
-  the placed database, and flow/clock_report.tcl measures the trees.
+- The block has 137,735 cells at synthesis, 2.75 times the planned 50,000,
+  and 182,059 in run main8's final netlist, of which 33,804 are hold
+  buffers of the tree stage's repair and 1,706 cells come from the ECO's
+  passes, most of them hold buffers at FF. In run main3's synthesis the
+  gearbox (41,213 cells) and the rest of the reader (about 50,700) held
+  most of it, against 22,000 planned; the aligner had 18,719 and the
+  release unit 11,956.
+- clk_core misses setup at SS by 11.5 ps (TNS -53.3 ps) on run main8's
+  final database: five registers of stream 3's read queue, launched from
+  stream 0's present_valid, and the arbiter's read_void_q[6]. Their paths
+  are SLVT from end to end, so no threshold swap shortens them, and sizing
+  or buffering needs another route pass. The ECO's setup pass had met
+  setup on the routing stage's parasitics (+2.6 ps), but a later hold pass
+  at FF, which sees no SS slack, put hold buffers on clk_qtr to clk_core
+  paths from u_clocks.qtr_rst into the credit counters, and the rerouted
+  block missed by 56.9 ps there until the threshold swaps after the route
+  pass (runs/main8.rst, sections 4 to 6). The next step is a hold pass at
+  FF that leaves SS setup margin, or a second ECO round.
+- clk_core insertion at SS is 407.6 ps against 350 ps, and its skew 96.9 ps
+  at SS and 83.7 ps at FF against 80 ps. On the routed database the latest
+  registers hang on eight leaf buffers of the west half; their branch
+  wanders across five levels, and routing made it 34 ps later than the
+  tree stage's estimate, mostly on a 59 um net between levels 1 and 3 and on
+  the 30-load leaf net (runs/main8.rst, section 3, from
+  `scripts/clock_trace.tcl`). The divider path costs about 134 ps at SS,
+  and the targets were derived for a core of about 25,900 um2 where this
+  one is 48,115 um2.
+- The ECO stage (`make eco`) works on the routed database in one session
+  per mode and corner (flow/eco.tcl). At SS the LVT cells on failing setup
+  paths take their SLVT twins, and the timer's setup repair follows in a
+  session of its own once fewer than 1,000 endpoints fail; slew and hold
+  are repaired in every pass, and a net whose own wire breaks the slew
+  limit is split by place behind new buffers. The route pass routes the
+  changed nets globally again, keeps every other global route, and routes
+  the whole block in detail. Threshold swaps then recover setup at SS on
+  the rerouted block without new wires, with hold checked at FF
+  (flow/eco_swap.tcl). On run main8: -83.8 ps before the ECO, +2.6 ps
+  after its setup pass, -56.9 ps after the route pass and -11.5 ps after
+  the swaps, with hold met at both corners.
+- The sign-off command's clocks, sdc, constrained, exceptions and record
+  checks need its constraint audit, which traces each of the 3,777 ports
+  alone, before and after the exceptions, in each mode. With signoff 1.6d
+  it traced 1,169 ports in 63 minutes in func mode on run main8's routed
+  database, about 7 hours a mode, which is longer than a working session,
+  in which every run stops. These checks therefore stand in
+  `signoff/pending` as tool rows. On run main3e, with an earlier version,
+  the clocks check failed port_skew at the two divider registers, which
+  led to the fourth RTL change after freeze. The project's clock report
+  now measures each port register against its clock's mean arrival in
+  place of that item: on run main8's final database every one of the 3,691
+  is within its limit (30.4 ps at most, against 50 ps on clk_core). The
+  early run in CI passes sdc, constrained and exceptions on the placed
+  database.
 - The timing models (`make views`) time every data port from the clk_core
   pin. OpenROAD's write_timing_model drops the paths of clocks generated
   inside the block, so the view stage measures the ports on clk_half and
