@@ -177,17 +177,20 @@ where the run reached the stage that measures them.
      - not run
      - 137,735 to 139,548, not placed
    * - main8
-     - commit 8fb87ff: the platform's synthesis, div_sync registered
-       before the dividers
-     - detailed routing, before the ECO
+     - commit 8fb87ff to the route stage: the platform's synthesis,
+       div_sync registered before the dividers; ECO and threshold swaps of
+       commit 03b9332
+     - final database and GDS
      - +0.4 / +234.6 / +214.3 placed; +0.2 clk_core after the tree repair
-       at SS; -83.8 routed, extracted
-     - 0 placed; -25,042 routed
-     - +10.0 at SS, +0.9 at FF after the tree repair; -4.4 at SS, -29.3 at FF routed
-     - none after placement; none at global route after 7 extra iterations
-     - 0 violations in detailed routing
+       at SS; -83.8 routed, extracted; -11.5 final
+     - 0 placed; -25,042 routed; -53.3 final
+     - +10.0 at SS, +0.9 at FF after the tree repair; -4.4 at SS, -29.3 at
+       FF routed; +20.6 at SS, +2.0 at FF final
+     - none after placement; none at global route after 7 extra
+       iterations; none in the ECO's route pass
+     - 0 violations in detailed routing, 0 after the ECO's route pass
      - 137,735 at synthesis, 143,546 placed, 33,804 hold buffers in the
-       tree passes, 48,115
+       tree passes, 182,059 final, 48,115
    * - main9p
      - commit 7f47b0b with SYNTH_KEEP=1: memories mapped early
      - detailed placement
