@@ -398,10 +398,11 @@ all 329,656 patches again. The swap figures are the same in both forms.
      swapped cells given back to LVT for hold: 0
      after          setup worst    193.7 ps  total        0.0 ps  hold worst      2.0 ps
 
-The six endpoints left at SS are five registers of stream 3's read queue
-(queue_q[22] at -11.5 ps, row_q[78], queue_q[20], row_q[79] and row_q[81]
-down to -3.4 ps), all launched from stream 0's present_valid, and the
-arbiter's read_void_q[6] (-5.3 ps). Their paths are SLVT from end
+The worst six paths left at SS (13 endpoints miss in the sign-off timing)
+end at five registers of stream 3's read queue (queue_q[22] at -11.5 ps,
+row_q[78], queue_q[20], row_q[79] and row_q[81] down to -3.4 ps), all
+launched from stream 0's present_valid, and at the arbiter's
+read_void_q[6] (-5.3 ps). Their paths are SLVT from end
 to end, so no swap can shorten them; sizing or buffering needs new wires
 and another route pass.
 
@@ -448,15 +449,53 @@ rows in signoff/pending). Lines as printed, notes left out:
    --only lvs  (-j 2)
    PASS  lvs          7 of 7 items passed, 445 s
 
+   --only parasitics,corners,slack,electrical,power,ir  (-j 3)
+   PASS  power        3 of 3 items passed, 3596 s
+           total 214.9 mW on the run test=workload, mode func, corner TT
+   PASS  parasitics   3 of 3 items passed, 5016 s
+   FAIL  electrical   13 of 14 items passed, 5016 s
+           fail pending/slew/*: nothing fails under the pending row
+           (worst slew 0.3093 ns at FF against 0.32, worst capacitance
+           20.88 fF against 23.04)
+   FAIL  slack        35 of 37 items passed, 5023 s
+           fail pending/hold/*: nothing fails under the pending row
+           fail setup/func/SS: -0.011513 ns, stream 0's present_valid to
+           stream 3's read queue_q[22]; 13 of 52216 endpoints miss, by
+           0.05334 ns in all
+           (hold: +1.963 ps at FF in both modes, +18.6 ps shift SS,
+           +11.4 ps shift TT)
+   PASS  corners      11 of 11 items passed, 5023 s
+   FAIL  ir           2 of 3 items passed, 5222 s
+           drop/VDD 2.664 % (at most 3), 18.6 mV
+           drop/VSS 2.2391 % (at most 3), 15.7 mV
+           fail pending/drop/VSS: nothing fails under the pending row
+
+The three rows that failed only for having nothing under them (slew, hold,
+IR drop on VSS) were removed from signoff/pending. Slack fails only setup
+in func mode at SS; hold is met in both modes at SS, TT and FF. The grid
+change after run main3e (core straps stopped 1.8 um from the macros)
+brought VSS from 3.30% to 2.24%.
+
 bench, coverage and mutants stay open on test=workload_x1 (124.240 bytes
 per cycle), as on every run. The DRC deck found no marker of its own
 rules: the 26 V1.M1.EN.1 markers of run main3e are gone with the full M1
 pad under the single rail cuts, and the pending row was removed.
 
+The project's own checks on the final database: the clock report (section
+5; it fails on clk_core insertion and skew and one crossing pair),
+scripts/slvt_share.py (PASS, 10.0% of 182,059 cells),
+scripts/utilization.tcl (PASS, 48.6% at start, 61.1% final) and
+scripts/scan_shift.sh on the final netlist (SCAN SHIFT PASS, all sixteen
+chains, 3,498 cycles).
+
 8 Not checked
 =============
 
-- The ECO, the final database and GDS, and the sign-off run, which had not
-  run when this record was written.
-- Antennas: the stage's log holds no antenna report, so its check did not
-  run on this database. The routed picture was not drawn.
+- The sign-off checks clocks, sdc, constrained, exceptions and record,
+  whose constraint audit takes about 7 hours a mode (tool rows in
+  signoff/pending).
+- Antennas: the routing stage's log holds no antenna report, and the
+  sign-off antenna check is N/A (the kit has no antenna rules).
+- The hand-off views of the final database, unless section 7 names them.
+- The first final database, before the threshold swaps, had only the
+  clock report; its sign-off parts were stopped when the swaps were ready.

@@ -18,8 +18,8 @@ and the project's own OpenROAD stages after it.
 from synthesis to a routed, filled database and GDS (runs/main8.rst): no
 global routing overflow, no detailed routing violation, hold met at SS
 (+20.6 ps) and FF (+2.0 ps), and clk_core setup at SS short by 11.5 ps at
-six endpoints whose paths are SLVT from end to end (project's clock
-report, extracted). clk_core misses its insertion target at SS (407.6 ps
+13 endpoints whose worst paths are SLVT from end to end (sign-off timing
+and the project's clock report, extracted). clk_core misses its insertion target at SS (407.6 ps
 against 350) and its skew target at both corners (96.9 ps at SS, 83.7 ps
 at FF), and one crossing register pair is 0.6 ps over 80 ps at SS. The
 sign-off command's results on that database are in runs/main8.rst, and
@@ -29,8 +29,8 @@ routed databases, of the frozen RTL (runs/main3.rst, runs/main3e.rst).
 ## Targets and results
 
 The customer's targets are listed below with the figure measured on run
-main8 (commit 463a331 for the flow after the route pass, RTL of commit
-691d52e) unless another run is named. Run records are in `runs/`; the
+main8 (RTL of commit 691d52e, flow of commit 8fb87ff to the routing
+stage and of commit 03b9332 after it) unless another run is named. Run records are in `runs/`; the
 figures of earlier runs are kept there.
 
 | Target | Limit | Measured | Run |
@@ -39,7 +39,7 @@ figures of earlier runs are kept there.
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps | main8, placed report |
-| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at six endpoints (open)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps | main8, clock report |
+| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at 13 endpoints (open)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps | main8, clock report |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +234.6 ps and +214.3 ps | main8, placed report |
 | Hold, func mode, routed, extracted | met | +20.6 ps at SS, +2.0 ps at FF | main8, clock report |
 | Cells | about 50,000 | **137,735 at synthesis, 143,546 placed, 182,059 final (open)** | main8; scripts/slvt_share.py |
@@ -57,6 +57,11 @@ figures of earlier runs are kept there.
 | Skew within a domain, SS and FF | at most 80 ps | **clk_core 96.9 ps at SS and 83.7 ps at FF (open)**; clk_half 45.7 ps, clk_qtr 14.3 ps at most | main8, clock report |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | **80.6 ps at SS, 1 of 28,308 pairs over (open)**; 70.9 ps at FF | main8, clock report |
 | Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 30.4 ps at SS, 28.5 ps at FF, against 50 ps on clk_core | main8, clock report |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **setup -11.5 ps in func mode at SS, 13 endpoints (open)**; hold met in both modes at SS, TT and FF (+2.0 ps at FF at least) | main8, sign-off run in parts |
+| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner (worst slew 0.309 ns against 0.32) | main8, sign-off run |
+| DRC | no class of error beyond a stock block's | none of the deck's own rules (107 of 532 windows) | main8, sign-off run |
+| LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass | main8, sign-off run |
+| Static IR drop | at most 3% of the supply | VDD 2.66%, VSS 2.24% at 214.9 mW | main8, sign-off run |
 
 ## RTL freeze
 
@@ -89,8 +94,9 @@ each needs every bench run to pass and test=workload_x1 does not.
   gearbox (41,213 cells) and the rest of the reader (about 50,700) held
   most of it, against 22,000 planned; the aligner had 18,719 and the
   release unit 11,956.
-- clk_core misses setup at SS by 11.5 ps (TNS -53.3 ps) on run main8's
-  final database: five registers of stream 3's read queue, launched from
+- clk_core misses setup at SS by 11.5 ps at 13 endpoints (TNS -53.3 ps)
+  on run main8's final database, in the sign-off timing as in the clock
+  report. The worst are registers of stream 3's read queue, launched from
   stream 0's present_valid, and the arbiter's read_void_q[6]. Their paths
   are SLVT from end to end, so no threshold swap shortens them, and sizing
   or buffering needs another route pass. The ECO's setup pass had met
@@ -146,25 +152,19 @@ each needs every bench run to pass and test=workload_x1 does not.
   of their clock (integration notes, section 5). The clock-to-output arcs
   hold the latest arrival, so on 18 valid and ready outputs a hold check at
   the top is optimistic by up to 345 ps at SS, as the integration notes say.
-- Sign-off of run main3e (runs/main3e.rst, section 4) ran in two parts with
-  `--only`. Lock, design, size, structure, equivalence, placement, crossings
-  and grid pass; bench, coverage and mutants stay open on workload_x1. Hold
-  misses by 46.5 ps at FF in both modes, and 29 to 39 scan enable pins are
-  over the 0.32 ns slew limit (worst 0.404 ns). The rtl check gives the
-  same 2,876 unpaired registers as on run main3, and gate-level simulation
-  fails only workload_x1, on both netlists. DRC reports no V1.S.3 marker
-  any more, but 26 V1.M1.EN.1 markers, because the single rail cuts lost the
-  M1 pad where no rail runs under them; the route pass now keeps that pad.
-  A third part passes routing, LVS, macros, power (212.0 mW), parasitics
-  and corners, and fails IR drop on VSS (3.30% against 3%, VDD 2.59%). The
-  worst pins sit on the first VSS rail above each bank pair, which ran
-  27 um without a via because the core straps stopped at the 2 um macro
-  halo. The power grid stage now stops them at 1.8 um, and no rail then
-  runs more than 5.4 um without a via; the drop itself waits for the next
-  run.
-- `make signoff` has not been run end to end from a clean checkout. The
-  stages of runs main3 and main3e ran one by one in the build folder, and
-  the sign-off runs were split by `--only` (runs/main3e.rst, section 4).
+- The sign-off command ran on run main8's final database in parts with
+  `--only` (runs/main8.rst, section 7). Lock, design, size, structure,
+  equivalence, placement, crossings, grid, macros, routing, goals, LVS,
+  parasitics, corners, power (214.9 mW), IR drop (VDD 2.66%, VSS 2.24%),
+  electrical and DRC pass; slack fails only setup in func mode at SS
+  (-11.5 ps). bench, coverage and mutants stay open on workload_x1, and
+  the audit-bound checks (clocks, sdc, constrained, exceptions, record) are
+  tool rows. The rtl and gatesim results are in runs/main8.rst when they
+  reported before this landing.
+- `make signoff` has not been run end to end from a clean checkout: its
+  constraint audit alone takes longer than a working session. Run main8's
+  stages ran one by one in the build folder from commit 8fb87ff on, and
+  its sign-off was split by `--only`.
 
 ## RTL changes after freeze
 
@@ -238,7 +238,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
 | `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, standing in for the sign-off clocks check's port_skew item while that check's constraint audit outlasts a session | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
-| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the routed netlists of runs main3 and main3e (3,402 shift cycles, about 35 minutes each) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
+| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main8 (3,498 shift cycles, 30 minutes), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 `scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
 latest clk_core registers and traces the latest one's branch to the pin,
@@ -285,7 +285,7 @@ The make targets are listed below.
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
-| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, slew and hold repair per mode and corner where they miss, then routing of the changed nets along kept global routes), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, routing of the changed nets along kept global routes, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
