@@ -486,7 +486,11 @@ The project's own checks on the final database: the clock report (section
 scripts/slvt_share.py (PASS, 10.0% of 182,059 cells),
 scripts/utilization.tcl (PASS, 48.6% at start, 61.1% final) and
 scripts/scan_shift.sh on the final netlist (SCAN SHIFT PASS, all sixteen
-chains, 3,498 cycles).
+chains, 3,498 cycles). The hand-off views were written one session a
+corner (`make views`): the abstract, the SPEF, and timing models at SS and
+FF with divided-clock arcs on 155 of 223 inputs and 2,468 of 2,470
+outputs, every data port with arcs and 70 unconnected or tied ports
+without (clock-to-output spread up to 464.5 ps at SS, 310.0 ps at FF).
 
 8 Not checked
 =============
@@ -496,6 +500,8 @@ chains, 3,498 cycles).
   signoff/pending).
 - Antennas: the routing stage's log holds no antenna report, and the
   sign-off antenna check is N/A (the kit has no antenna rules).
-- The hand-off views of the final database, unless section 7 names them.
+- The rtl and gatesim sign-off checks (--only rtl,gatesim, -j 2): still
+  running when this record was made, after 70 minutes, with gatesim in
+  its simulations of the final netlist; they have not reported.
 - The first final database, before the threshold swaps, had only the
   clock report; its sign-off parts were stopped when the swaps were ready.

@@ -145,13 +145,17 @@ each needs every bench run to pass and test=workload_x1 does not.
   pin. OpenROAD's write_timing_model drops the paths of clocks generated
   inside the block, so the view stage measures the ports on clk_half and
   clk_qtr itself, on the extracted parasitics, and adds their arcs
-  (flow/model_arcs.tcl). On run main3e's database 3,696 of 3,777 ports have
-  arcs at SS and at FF; the rest are 68 inputs that reach no cell, two tied
-  outputs and the scan and supply ports. Both models read into OpenSTA
-  without a warning. The top must give those ports the multicycle relation
+  (flow/model_arcs.tcl). On run main8's final database, one session a
+  corner, the divided-clock arcs cover 155 of 223 inputs and 2,468 of
+  2,470 outputs at SS and at FF, every data port has arcs, and 70
+  unconnected or tied ports have none (run main3e: 3,696 of 3,777 ports
+  with arcs; its models read into OpenSTA without a warning, which was not
+  checked again on run main8's). The top must give those ports the multicycle relation
   of their clock (integration notes, section 5). The clock-to-output arcs
   hold the latest arrival, so on 18 valid and ready outputs a hold check at
-  the top is optimistic by up to 345 ps at SS, as the integration notes say.
+  the top is optimistic by up to 345 ps at SS on run main3e (the spread of
+  clock-to-output is up to 464.5 ps at SS on run main8), as the integration
+  notes say.
 - The sign-off command ran on run main8's final database in parts with
   `--only` (runs/main8.rst, section 7). Lock, design, size, structure,
   equivalence, placement, crossings, grid, macros, routing, goals, LVS,
@@ -159,8 +163,9 @@ each needs every bench run to pass and test=workload_x1 does not.
   electrical and DRC pass; slack fails only setup in func mode at SS
   (-11.5 ps). bench, coverage and mutants stay open on workload_x1, and
   the audit-bound checks (clocks, sdc, constrained, exceptions, record) are
-  tool rows. The rtl and gatesim results are in runs/main8.rst when they
-  reported before this landing.
+  tool rows. The rtl and gatesim checks were still running on this
+  database when this was written and have not reported; their rows keep
+  the figures of earlier netlists.
 - `make signoff` has not been run end to end from a clean checkout: its
   constraint audit alone takes longer than a working session. Run main8's
   stages ran one by one in the build folder from commit 8fb87ff on, and
