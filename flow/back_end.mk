@@ -21,7 +21,7 @@ export REPORTS_DIR := $(REPORTS)
 # which the routing stages and the ECO's route pass set themselves.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: scan-stitch cts route eco finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
+.PHONY: scan-stitch cts route eco eco-resize finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
 
 # ---------------------------------------------------------------- content stamps
 # As in the root Makefile: a stamp holds the checksums of a stage's inputs
@@ -76,19 +76,45 @@ route: $(RESULTS)/5_route.odb
 # Repair on the routed database, one session per mode and corner, with the
 # timer's setup repair at SS in a session of its own after the threshold
 # swaps, then one session that routes the block again.
-$(eval $(call back_end_stage,5_3_eco_func_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_route.odb $(FUNC_SDC),ECO_PASS=func_slow))
-$(eval $(call back_end_stage,5_3_eco_setup_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=setup_slow))
-$(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_3_eco_setup_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
-$(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_4_eco_func_fast.odb $(SHIFT_SDC),ECO_PASS=shift_slow))
-$(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
-$(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))
+$(eval $(call back_end_stage,5_3_eco_func_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_route.odb $(FUNC_SDC),ECO_PASS=func_slow))
+$(eval $(call back_end_stage,5_3_eco_setup_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=setup_slow))
+$(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_3_eco_setup_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
+$(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_4_eco_func_fast.odb $(SHIFT_SDC),ECO_PASS=shift_slow))
+$(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
+$(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))
 
 # Threshold swaps on the rerouted block where setup at SS misses again,
 # with hold checked at FF after them; no wire changes.
-$(eval $(call back_end_stage,5_7_swap_slow,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_eco.odb $(FUNC_SDC),SWAP_PASS=slow))
-$(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl $(RESULTS)/5_eco.odb $(RESULTS)/5_7_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast))
+$(eval $(call back_end_stage,5_7_swap_slow,flow/eco_swap.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_eco.odb $(FUNC_SDC),SWAP_PASS=slow))
+$(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_eco.odb $(RESULTS)/5_7_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast))
 
 eco: $(RESULTS)/5_8_swap_fast.odb
+
+# Cell sizing for setup at SS, with hold checked at FF, then a route pass
+# for the nets of moved cells, in two rounds: on the swapped block, then on
+# the first round's rerouted block. Each round's SPEF comes from a session
+# of its own, which writes no database. The rerouted blocks missed setup
+# by more than the swapped block (runs/main8.rst, section 8), so the final
+# stage does not take them, and the target keeps them for the record.
+# $(1) input, $(2) stem of the round
+define resize_round
+$(eval $(call stamp,$(1)_spef,flow/eco_resize.tcl flow/eco_nets.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/$(1).odb,RESIZE_PASS=extract RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
+
+$(RESULTS)/$(1).spef: $(STAMPS)/$(1)_spef.sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1).spef"
+	@RESIZE_PASS=extract RESIZE_INPUT=$(1) RESIZE_STEM=$(2) $(TIME) $(BACK_END_OPENROAD) flow/eco_resize.tcl > $(LOGS)/$(1)_spef.log 2>&1 || { rm -f $$@; tail -30 $(LOGS)/$(1)_spef.log; exit 1; }
+	@tail -1 $(LOGS)/$(1)_spef.log
+
+$(eval $(call back_end_stage,$(2)_slow,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=slow RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
+$(eval $(call back_end_stage,$(2)_fast,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(2)_slow.odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=fast RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
+$(eval $(call back_end_stage,$(2),flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(2)_fast.odb $(FUNC_SDC),RESIZE_PASS=route RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
+endef
+
+$(eval $(call resize_round,5_8_swap_fast,5_9_resize))
+$(eval $(call resize_round,5_9_resize,5_10_resize))
+
+eco-resize: $(RESULTS)/5_10_resize.odb
 
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/corner.tcl
+source flow/eco_nets.tcl
 set_thread_count 4
 suppress_message STA 1212
 suppress_message ORD 2056
@@ -21,33 +22,6 @@ if {$pass_index < 0} {
 }
 set pass_input  [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$pass_index - 1}]] : "5_route"}]
 set pass_output [dict get $pass_order $eco_pass]
-
-# ---------------------------------------------------------------- net signatures
-# A net counts as changed when its pins, or the place or size of a cell on
-# it, changed in the pass. A cell that only takes another threshold voltage
-# keeps its footprint and pins, so its nets keep their wires.
-proc footprint_of {inst} {
-  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
-  return $footprint
-}
-
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [footprint_of $inst] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 # ---------------------------------------------------------------- slew splits
 # The signal nets that drive a pin over its slew limit, from the timer's
@@ -125,10 +99,7 @@ if {$eco_pass ne "route"} {
   read_constraints [dict get [list func $func_sdc shift $shift_sdc] $repair_mode]
 
   set before     [net_signatures]
-  set old_insts  [dict create]
-  foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] [list [footprint_of $inst] [$inst getPlacementStatus]]
-  }
+  set old_insts  [placed_insts]
 
   set scene [sta::find_scene $repair_corner]
   proc slack_line {label scene} {
@@ -253,31 +224,8 @@ if {$eco_pass ne "route"} {
   }
 
   # ---------------------------------------------------------------- legalization
-  # Only new and resized cells move. Every other cell, threshold swaps
-  # included, is locked around the detailed placement and gets its old
-  # status back.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 0] eq [footprint_of $inst]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name old} $old_insts {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus [lindex $old 1]
-    }
-  }
-  check_placement -verbose
-
-  set after [net_signatures]
-  set changed {}
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      lappend changed $name
-    }
-  }
+  legalize_new_cells $old_insts
+  set changed [changed_nets $before [net_signatures]]
   set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
   lappend lines [slack_line after $scene] \
     [format "  slew and capacitance misses %d, new nets with pin loads only" \
@@ -322,52 +270,5 @@ if {![llength $changed]} {
   exit
 }
 
-# ---------------------------------------------------------------- global routes
-# The changed nets lose their wires and global routes, and only they are
-# routed globally again, since the global router leaves nets with wires
-# alone. Every other net keeps the global route of the routing stage, the
-# clock trees among them. A route pass that made every global route afresh
-# without the constraints moved clk_core insertion from 371.7 to 405.5 ps
-# at SS and hold at FF from +8.0 to -46.5 ps (run main3e). Routed so from
-# the same repair passes, with 18,504 changed nets, the block had 373.3 ps
-# of clk_core insertion at SS and +0.9 ps of hold at FF (run main6,
-# section 4).
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-}
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
-global_route -congestion_iterations 50 -congestion_report_file $reports_dir/5_eco_congestion.rpt -verbose
-
-# ---------------------------------------------------------------- detailed route
-# Detailed routing around kept wires failed twice: after fresh global
-# routes it had 5,959,778 violations in its first iteration and crashed
-# (run main3e), and after incremental global routes 2,352,383 violations
-# 40% into that iteration. Every wire is therefore removed, and detailed
-# routing follows the global routes of the whole block.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-puts "wires removed from $removed nets"
-
-detailed_route \
-  -output_drc           $reports_dir/5_eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -droute_end_iter      64 \
-  -verbose              1
-
-if {![design_is_routed -verbose]} {
-  error "the design has unrouted nets after the ECO"
-}
+route_changed_nets $changed 5_eco
 write_db $results_dir/5_eco.odb

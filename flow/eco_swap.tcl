@@ -16,6 +16,7 @@
 
 source flow/common.tcl
 source flow/corner.tcl
+source flow/eco_nets.tcl
 set_thread_count 4
 suppress_message STA 1212
 suppress_message ORD 2056
@@ -46,12 +47,6 @@ read_spef $spef
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
-proc slack_line {label} {
-  format "  %-14s setup worst %8.1f ps  total %10.1f ps  hold worst %8.1f ps  total %10.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-}
-
 # The cells on the failing paths of one side, as database instances.
 proc failing_path_insts {side} {
   set insts [dict create]
@@ -66,7 +61,7 @@ proc failing_path_insts {side} {
   dict keys $insts
 }
 
-set lines [list "Threshold swaps on 5_eco at $corner, func mode, extracted parasitics" [slack_line before]]
+set lines [list "Threshold swaps on 5_eco at $corner, func mode, extracted parasitics" [session_slack before]]
 
 if {$swap_pass eq "slow"} {
   set cells 0
@@ -117,7 +112,7 @@ if {$swap_pass eq "slow"} {
     dict set swapped $name 1
   }
   close $stream
-  lappend lines "  swaps of the slow pass applied: [dict size $swapped]" [slack_line "after swaps"]
+  lappend lines "  swaps of the slow pass applied: [dict size $swapped]" [session_slack "after swaps"]
   set returned 0
   for {set round 0} {$round < 12} {incr round} {
     set found 0
@@ -134,9 +129,5 @@ if {$swap_pass eq "slow"} {
   lappend lines "  swapped cells given back to LVT for hold: $returned"
 }
 
-lappend lines [slack_line after]
-set report [open $reports_dir/$output.rpt w]
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
-write_db $results_dir/$output.odb
+lappend lines [session_slack after]
+write_pass $lines $output

@@ -492,6 +492,22 @@ FF with divided-clock arcs on 155 of 223 inputs and 2,468 of 2,470
 outputs, every data port with arcs and 70 unconnected or tied ports
 without (clock-to-output spread up to 464.5 ps at SS, 310.0 ps at FF).
 
+The rtl and gatesim checks ran in a later session on the same final
+database (--only rtl,gatesim, -j 3, 78 min). Both are open on their
+pending rows only:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 4565 s
+           fail registers: 3303 of 24940 registers' next states differ from
+           the RTL: u_release.done_q[1][0], u_release.done_q[1][10], ...
+           fail macros: 136 of 2912 macro inputs differ from the RTL:
+           u_descq.g_queue[3].u_queue.u_ram/wdata_in[26], ...
+   OPEN  gatesim      22 of 24 items passed, 4652 s
+           fail synth/test=workload_x1: fails from seed1, seed2, seed3, ones:
+           receive rate 124.240 bytes per cycle, below 128
+           fail final/test=workload_x1: (the same)
+
 8 Not checked
 =============
 
@@ -500,8 +516,5 @@ without (clock-to-output spread up to 464.5 ps at SS, 310.0 ps at FF).
   signoff/pending).
 - Antennas: the routing stage's log holds no antenna report, and the
   sign-off antenna check is N/A (the kit has no antenna rules).
-- The rtl and gatesim sign-off checks (--only rtl,gatesim, -j 2): still
-  running when this record was made, after 70 minutes, with gatesim in
-  its simulations of the final netlist; they have not reported.
 - The first final database, before the threshold swaps, had only the
   clock report; its sign-off parts were stopped when the swaps were ready.

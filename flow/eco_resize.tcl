@@ -1,0 +1,213 @@
+# ============================================================================
+# eco_resize.tcl : second ECO round, cell sizing for setup at SS
+# ============================================================================
+# After the threshold swaps the paths that still miss setup at SS are SLVT
+# from end to end (run main8: -11.5 ps at 13 endpoints), so the only move
+# left is sizing. Sizing keeps every net and pin name, so the parasitics
+# extracted from the swapped block stand for the passes below, and only
+# the nets of resized and moved cells are routed again.
+#
+# RESIZE_PASS=extract: extract the swapped block into a SPEF, in a session
+# that writes no database, since extraction drops the router's patch
+# rectangles from the session's wires.
+# RESIZE_PASS=slow: size up cells on failing setup paths at SS, with a
+# margin for the route pass, and list them.
+# RESIZE_PASS=fast: apply the list to the swapped block and legalize, time
+# hold at FF on the same parasitics, and give back their old cell to
+# resized cells on any path that then misses hold.
+# RESIZE_PASS=route: route the nets of moved cells again.
+
+source flow/common.tcl
+source flow/corner.tcl
+source flow/eco_nets.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message ORD 2056
+
+set resize_pass $::env(RESIZE_PASS)
+if {$resize_pass ni {extract slow fast route}} {
+  error "unknown RESIZE_PASS $resize_pass"
+}
+# A round reads RESIZE_INPUT and writes RESIZE_STEM, its SPEF and lists.
+# The first round works on the swapped block, the second on the first
+# round's rerouted block.
+set input        $::env(RESIZE_INPUT)
+set stem         $::env(RESIZE_STEM)
+set spef         $results_dir/$input.spef
+set resized_file $results_dir/${stem}_resized_cells.txt
+set changed_file $results_dir/${stem}_fast_changed_nets.txt
+
+# ---------------------------------------------------------------- extraction
+if {$resize_pass eq "extract"} {
+  read_corner slow
+  read_db $results_dir/$input.odb
+  source $platform_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+# ---------------------------------------------------------------- route pass
+if {$resize_pass eq "route"} {
+  set ::clock_tree_built 1
+  load_design $results_dir/${stem}_fast.odb $func_sdc
+  set_thread_count 12
+  set_propagated_clock [all_clocks]
+  set stream [open $changed_file]
+  set changed [split [string trim [read $stream]] \n]
+  close $stream
+  puts "nets changed by the sizing: [llength $changed]"
+  if {[llength $changed]} {
+    route_changed_nets $changed $stem 1
+  }
+  write_db $results_dir/$stem.odb
+  exit
+}
+
+# ---------------------------------------------------------------- timing session
+set corner [dict get {slow slow fast fast} $resize_pass]
+set output ${stem}_$resize_pass
+read_corner $corner
+read_db $results_dir/$input.odb
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+read_spef $spef
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Each cell's signal pins with their nets, by cell name.
+proc pin_connections {{insts {}}} {
+  if {![llength $insts]} {
+    set insts [[ord::get_db_block] getInsts]
+  }
+  set connections [dict create]
+  foreach inst $insts {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set connections [$inst getName] [lsort -stride 2 $pins]
+  }
+  return $connections
+}
+
+set lines [list "Cell sizing on $input at $corner, func mode, extracted parasitics of $input" [session_slack before]]
+
+if {$resize_pass eq "slow"} {
+  # ---------------------------------------------------------------- sizing
+  # On the routed block the first resize stopped OpenROAD with a
+  # segmentation fault in the global router's net callback
+  # (grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster), with or
+  # without the global routes. This session therefore drops every wire and
+  # global route, times on the SPEF alone, and keeps only the list of
+  # resized cells; its database is kept for the record. The 20 ps margin is
+  # kept for the route pass, which gives every net of a moved cell new
+  # wires.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set connections [pin_connections]
+
+  # The repair's last attempts also swap the nets of equivalent input
+  # pins (42 cells in the second round), which the list carries as each
+  # changed cell's pins and nets. Without them the second round ended at
+  # -12.2 ps instead of +2.1 ps.
+  repair_timing -setup -setup_margin 20 -sequence sizeup -skip_gate_cloning -skip_buffering -max_passes 50
+
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "sizing added the cell $name"
+    }
+    set pins [dict get [pin_connections $inst] $name]
+    if {[dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $connections $name] ne $pins} {
+      lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName] $pins]
+    }
+  }
+  lappend lines "  cells resized or with swapped pins: [llength $resized], not legalized"
+  set stream [open $resized_file w]
+  puts $stream [join $resized \n]
+  close $stream
+} else {
+  # ---------------------------------------------------------------- resized cells
+  set before    [net_signatures]
+  set old_insts [placed_insts]
+  set stream [open $resized_file]
+  set resized [dict create]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign $line name old new pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "resize list names $name as $old, which is not so in $input"
+    }
+    if {$new ne $old} {
+      $inst swapMaster [$db findMaster $new]
+      dict set resized $name $old
+    }
+    foreach {pin net_name} $pins {
+      set iterm [$inst findITerm $pin]
+      set net   [$block findNet $net_name]
+      if {$iterm eq "NULL" || $net eq "NULL"} {
+        error "resize list gives $name/$pin the net $net_name, which is not in $input"
+      }
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    if {[dict get [pin_connections $inst] $name] ne $pins} {
+      error "$name does not have the pins of the resize list"
+    }
+  }
+  close $stream
+  lappend lines "  list of the slow pass applied: [dict size $resized] cells resized" [session_slack "after resizes"]
+  legalize_new_cells $old_insts
+
+  # ---------------------------------------------------------------- hold check
+  # A resized cell on a path that misses hold at FF takes its old cell
+  # back, at its new place, which the smaller cell fits.
+  set returned 0
+  for {set round 0} {$round < 12} {incr round} {
+    set found 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![dict exists $resized [$inst getName]]} continue
+        $inst swapMaster [$db findMaster [dict get $resized [$inst getName]]]
+        dict unset resized [$inst getName]
+        incr returned
+        incr found
+      }
+    }
+    if {!$found} break
+  }
+  lappend lines "  resized cells given back their old cell for hold: $returned"
+  if {$returned} {
+    check_placement -verbose
+  }
+
+  set changed [changed_nets $before [net_signatures]]
+  lappend lines "  nets changed: [llength $changed]"
+  set stream [open $changed_file w]
+  puts $stream [join $changed \n]
+  close $stream
+}
+
+lappend lines [session_slack after]
+write_pass $lines $output
