@@ -508,7 +508,80 @@ pending rows only:
            receive rate 124.240 bytes per cycle, below 128
            fail final/test=workload_x1: (the same)
 
-8 Not checked
+8 Cell sizing rounds
+====================
+
+The threshold swaps had left setup at SS short on paths that were SLVT
+from end to end, so two rounds of cell sizing followed on the routed
+block (flow/eco_resize.tcl, `make eco-resize`). Each round extracts its
+input in a session that writes no database, sizes up cells on paths under
+a 20 ps setup margin at SS on those parasitics (repair_timing with the
+sizing move alone), applies the list of resized cells to its input,
+legalizes them with every other cell locked, checks hold at FF on the same
+parasitics, and routes the nets of moved cells again with every other
+wire kept.
+
+The first resize of the first trial stopped OpenROAD with a segmentation
+fault in the global router's net callback (grt::GlobalRouter::addDirtyNet,
+from dbInst::swapMaster), as the ECO's setup repair had in the swap
+session. It did so again with every global route cleared. The sizing
+session now removes every wire and times on the SPEF alone, and only its
+list is used. In the second round the timer also swapped the nets of
+equivalent input pins on 42 cells in its last attempts. A trial with pin
+swaps turned off reached only -12.2 ps (TNS -59.9 ps) at sizing, so the
+list now carries each changed cell's pins and nets, and the fast pass
+applies them and checks every pin against the list. The first round ran
+before that change and swapped no pins.
+
+Detailed routing around kept wires had failed twice in runs main3e and
+main6, on databases whose session had run extraction and lost the
+router's patch rectangles. On the swapped block, whose wires are intact,
+it routed each round's changed nets to no violation in 37 minutes on
+twelve threads, against 1 h 28 min for the whole block in section 5.
+
+.. code-block:: text
+
+   Round 1, on 5_8_swap_fast (section 6)
+     sizing at SS       -11.5 ps (TNS -53.3 ps) to +4.6 ps on the swapped
+                        block's parasitics; 479 resizes on 424 cells (263
+                        larger, 216 of another threshold), 1,220 s
+     hold at FF         +2.0 ps before and after, no cell given back
+     route pass         445 nets; 2,193, 86, 24 and 0 violations; 2,238 s
+     rerouted, SS       setup -21.7 ps, TNS -25.9 ps, 4 endpoints;
+                        hold +20.6 ps (clock report)
+
+   Round 2, on 5_9_resize
+     sizing at SS       -21.7 ps to +2.1 ps on the rerouted block's
+                        parasitics; 179 cells resized and 41 with swapped
+                        pins only, 728 s
+     hold at FF         +2.0 ps before and after, no cell given back
+     route pass         296 nets; 1,068, 48, 22, 1, 1 and 0 violations;
+                        2,218 s
+     rerouted           setup -12.2 ps, TNS -120.7 ps at SS; hold +20.6 ps
+                        at SS and +2.0 ps at FF; clk_core 407.1 ps and
+                        skew 96.4 ps at SS, 83.3 ps at FF; greatest
+                        crossing pair 80.6 ps at SS (clock report)
+
+Neither round holds after its route pass. The new wires of the resized
+cells' nets cost 14 to 26 ps on the paths that were sized (+4.6 to -21.7
+ps, then +2.1 to -12.2 ps), and the misses move between the arbiter's
+read_void_q and the read queues of streams 2 and 3. After round 1 the
+timer had replaced rebuffer33627, a BUFx6f in SLVT, by a BUFx12f in LVT,
+which read faster on the old parasitics, and three nets of the worst path
+had output slews of 65 to 85 ps. After round 2 no LVT cell is left on a
+failing path, so threshold swaps gain nothing (a trial session found
+none). The final stage therefore keeps the swapped block of section 6,
+at -11.5 ps.
+
+Every one of these paths starts on the late west branch of the clk_core
+tree and ends on an earlier one: the worst of round 2 launches from stream
+1's first_hot_q[1][2] at 418.4 ps and is captured at 341.6 ps, and the
+worst of section 6 launches at 422.5 ps and is captured at 329.4 ps. That
+77 to 93 ps of clock skew against the path is what the sizing cannot make
+up, and it is the branch traced in section 3. Closing setup needs that
+branch brought in with the tree, in a new run from the tree stage.
+
+9 Not checked
 =============
 
 - The sign-off checks clocks, sdc, constrained, exceptions and record,
@@ -518,3 +591,6 @@ pending rows only:
   sign-off antenna check is N/A (the kit has no antenna rules).
 - The first final database, before the threshold swaps, had only the
   clock report; its sign-off parts were stopped when the swaps were ready.
+- The final databases of the two sizing rounds had the clock report only
+  (round 1 at SS alone); their sign-off parts were stopped once the clock
+  report showed setup missed.

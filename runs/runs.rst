@@ -182,8 +182,10 @@ where the run reached the stage that measures them.
        commit 03b9332
      - final database and GDS
      - +0.4 / +234.6 / +214.3 placed; +0.2 clk_core after the tree repair
-       at SS; -83.8 routed, extracted; -11.5 final
-     - 0 placed; -25,042 routed; -53.3 final
+       at SS; -83.8 routed, extracted; -11.5 final; -21.7 and -12.2 after
+       the two sizing rounds, not taken
+     - 0 placed; -25,042 routed; -53.3 final; -25.9 and -120.7 after
+       the sizing rounds
      - +10.0 at SS, +0.9 at FF after the tree repair; -4.4 at SS, -29.3 at
        FF routed; +20.6 at SS, +2.0 at FF final
      - none after placement; none at global route after 7 extra

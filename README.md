@@ -19,7 +19,9 @@ from synthesis to a routed, filled database and GDS (runs/main8.rst): no
 global routing overflow, no detailed routing violation, hold met at SS
 (+20.6 ps) and FF (+2.0 ps), and clk_core setup at SS short by 11.5 ps at
 13 endpoints whose worst paths are SLVT from end to end (sign-off timing
-and the project's clock report, extracted). clk_core misses its insertion target at SS (407.6 ps
+and the project's clock report, extracted). Two rounds of cell sizing with
+a route pass each did not hold after routing (-21.7 and -12.2 ps), so the
+final database keeps the swapped block. clk_core misses its insertion target at SS (407.6 ps
 against 350) and its skew target at both corners (96.9 ps at SS, 83.7 ps
 at FF), and one crossing register pair is 0.6 ps over 80 ps at SS. The
 sign-off command's results on that database are in runs/main8.rst, and
@@ -39,7 +41,7 @@ figures of earlier runs are kept there.
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps | main8, placed report |
-| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at 13 endpoints (open)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps | main8, clock report |
+| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at 13 endpoints (open after three attempts)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps; the sizing rounds reached -21.7 and -12.2 ps after their route passes and were not taken | main8, clock report |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +234.6 ps and +214.3 ps | main8, placed report |
 | Hold, func mode, routed, extracted | met | +20.6 ps at SS, +2.0 ps at FF | main8, clock report |
 | Cells | about 50,000 | **137,735 at synthesis, 143,546 placed, 182,059 final (open)** | main8; scripts/slvt_share.py |
@@ -96,16 +98,18 @@ each needs every bench run to pass and test=workload_x1 does not.
   release unit 11,956.
 - clk_core misses setup at SS by 11.5 ps at 13 endpoints (TNS -53.3 ps)
   on run main8's final database, in the sign-off timing as in the clock
-  report. The worst are registers of stream 3's read queue, launched from
-  stream 0's present_valid, and the arbiter's read_void_q[6]. Their paths
-  are SLVT from end to end, so no threshold swap shortens them, and sizing
-  or buffering needs another route pass. The ECO's setup pass had met
-  setup on the routing stage's parasitics (+2.6 ps), but a later hold pass
-  at FF, which sees no SS slack, put hold buffers on clk_qtr to clk_core
-  paths from u_clocks.qtr_rst into the credit counters, and the rerouted
-  block missed by 56.9 ps there until the threshold swaps after the route
-  pass (runs/main8.rst, sections 4 to 6). The next step is a hold pass at
-  FF that leaves SS setup margin, or a second ECO round.
+  report, after three attempts on the routed block (runs/main8.rst,
+  sections 4 to 8). The ECO's setup pass met setup on the routing stage's
+  parasitics (+2.6 ps), but a later hold pass at FF, which sees no SS
+  slack, put hold buffers on clk_qtr to clk_core paths, and the rerouted
+  block missed by 56.9 ps until threshold swaps brought it to -11.5 ps.
+  Two rounds of cell sizing then each met setup on their input's
+  parasitics (+4.6 and +2.1 ps), and each missed again once the resized
+  cells' nets were routed (-21.7 and -12.2 ps, TNS -120.7 ps), so the
+  final database keeps the swapped block. Every failing path is SLVT from
+  end to end and launches on the late west branch of the clk_core tree,
+  77 to 93 ps after its capture register's clock, so the fix is in the
+  tree, in a new run from the tree stage.
 - clk_core insertion at SS is 407.6 ps against 350 ps, and its skew 96.9 ps
   at SS and 83.7 ps at FF against 80 ps. On the routed database the latest
   registers hang on eight leaf buffers of the west half; their branch
@@ -126,7 +130,10 @@ each needs every bench run to pass and test=workload_x1 does not.
   the rerouted block without new wires, with hold checked at FF
   (flow/eco_swap.tcl). On run main8: -83.8 ps before the ECO, +2.6 ps
   after its setup pass, -56.9 ps after the route pass and -11.5 ps after
-  the swaps, with hold met at both corners.
+  the swaps, with hold met at both corners. `make eco-resize` keeps the two
+  sizing rounds for the record (flow/eco_resize.tcl). Their route passes
+  keep every wire that did not change and took 37 minutes each, against
+  1 h 28 min for the ECO's route pass, which removes every wire.
 - The sign-off command's clocks, sdc, constrained, exceptions and record
   checks need its constraint audit, which traces each of the 3,777 ports
   alone, before and after the exceptions, in each mode. With signoff 1.6d
@@ -163,9 +170,9 @@ each needs every bench run to pass and test=workload_x1 does not.
   electrical and DRC pass; slack fails only setup in func mode at SS
   (-11.5 ps). bench, coverage and mutants stay open on workload_x1, and
   the audit-bound checks (clocks, sdc, constrained, exceptions, record) are
-  tool rows. The rtl and gatesim checks were still running on this
-  database when this was written and have not reported; their rows keep
-  the figures of earlier netlists.
+  tool rows. The rtl check is open on its pending rows (3,303 registers and
+  136 macro inputs that differ from the RTL, all behind memory words), and
+  gatesim on test=workload_x1 alone, on both netlists (22 of 24 runs pass).
 - `make signoff` has not been run end to end from a clean checkout: its
   constraint audit alone takes longer than a working session. Run main8's
   stages ran one by one in the build folder from commit 8fb87ff on, and
@@ -291,6 +298,7 @@ The make targets are listed below.
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, routing of the changed nets along kept global routes, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make eco-resize` | The two cell sizing rounds on the swapped block, each with a route pass of the changed nets (`results/5_10_resize.odb`), kept for the record and not taken by the final stage |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
