@@ -573,8 +573,8 @@ failing path, so threshold swaps gain nothing (a trial session found
 none). The final stage therefore keeps the swapped block of section 6,
 at -11.5 ps.
 
-Every one of these paths starts on the late west branch of the clk_core
-tree and ends on an earlier one: the worst of round 2 launches from stream
+The worst of these paths start on the late west branch of the clk_core
+tree and end on an earlier one: the worst of round 2 launches from stream
 1's first_hot_q[1][2] at 418.4 ps and is captured at 341.6 ps, and the
 worst of section 6 launches at 422.5 ps and is captured at 329.4 ps. That
 77 to 93 ps of clock skew against the path is what the sizing cannot make

@@ -106,9 +106,9 @@ each needs every bench run to pass and test=workload_x1 does not.
   Two rounds of cell sizing then each met setup on their input's
   parasitics (+4.6 and +2.1 ps), and each missed again once the resized
   cells' nets were routed (-21.7 and -12.2 ps, TNS -120.7 ps), so the
-  final database keeps the swapped block. Every failing path is SLVT from
-  end to end and launches on the late west branch of the clk_core tree,
-  77 to 93 ps after its capture register's clock, so the fix is in the
+  final database keeps the swapped block. The worst paths are SLVT from
+  end to end and launch on the late west branch of the clk_core tree, 77
+  to 93 ps after their capture register's clock, so the fix is in the
   tree, in a new run from the tree stage.
 - clk_core insertion at SS is 407.6 ps against 350 ps, and its skew 96.9 ps
   at SS and 83.7 ps at FF against 80 ps. On the routed database the latest
@@ -118,7 +118,14 @@ each needs every bench run to pass and test=workload_x1 does not.
   the 30-load leaf net (runs/main8.rst, section 3, from
   `scripts/clock_trace.tcl`). The divider path costs about 134 ps at SS,
   and the targets were derived for a core of about 25,900 um2 where this
-  one is 48,115 um2.
+  one is 48,115 um2. The mean clk_core arrival (352.9 ps at SS) sits at
+  the limit by design, since the tree stage delays the clk_core trunk
+  toward the divided trees to hold the crossing pairs within 80 ps. The
+  misses come from the late west branch, about 55 ps above the mean, the
+  same branch that launches the worst setup paths. Bringing it in needs
+  a new run from the tree stage, with that branch built nearer the root
+  and its leaf nets shorter than the 30-load net that routing made 17 ps
+  later than estimated.
 - The ECO stage (`make eco`) works on the routed database in one session
   per mode and corner (flow/eco.tcl). At SS the LVT cells on failing setup
   paths take their SLVT twins, and the timer's setup repair follows in a
