@@ -81,14 +81,15 @@ proc legalize_new_cells {old_insts} {
 # of clk_core insertion at SS and +0.9 ps of hold at FF (run main6,
 # section 4).
 #
-# Detailed routing around kept wires failed twice on databases whose
-# session had run extraction, which drops the router's patch rectangles:
+# Detailed routing around kept wires failed twice in the first ECO round:
 # after fresh global routes it had 5,959,778 violations in its first
 # iteration and crashed (run main3e), and after incremental global routes
-# 2,352,383 violations 40% into that iteration. The first ECO round
-# therefore removes every wire, and detailed routing follows the global
-# routes of the whole block. With keep_wires set, as for the few hundred
-# nets of the sizing round, the other nets keep their wires.
+# 2,352,383 violations 40% into that iteration. That round's first pass
+# extracts the block in the session that writes its database, which drops
+# the router's patch rectangles, and this is the likely cause. The first
+# round therefore removes every wire, and detailed routing follows the
+# global routes of the whole block. With keep_wires set, as in the sizing
+# rounds, whose input wires are intact, the other nets keep their wires.
 proc route_changed_nets {changed stem {keep_wires 0}} {
   global min_routing_layer max_routing_layer reports_dir
   set block [ord::get_db_block]

@@ -533,11 +533,13 @@ list now carries each changed cell's pins and nets, and the fast pass
 applies them and checks every pin against the list. The first round ran
 before that change and swapped no pins.
 
-Detailed routing around kept wires had failed twice in runs main3e and
-main6, on databases whose session had run extraction and lost the
-router's patch rectangles. On the swapped block, whose wires are intact,
-it routed each round's changed nets to no violation in 37 minutes on
-twelve threads, against 1 h 28 min for the whole block in section 5.
+Detailed routing around kept wires had failed twice before in the ECO's
+route pass, whose input descends from the first ECO pass, which extracts
+the block in the session that writes its database and so drops the
+router's patch rectangles, the likely cause. On the swapped block, whose
+wires are intact, it routed each round's changed nets to no violation in
+37 minutes on twelve threads, against 1 h 28 min for the whole block in
+section 5.
 
 .. code-block:: text
 
