@@ -193,6 +193,16 @@ where the run reached the stage that measures them.
      - 0 violations in detailed routing, 0 after the ECO's route pass
      - 137,735 at synthesis, 143,546 placed, 33,804 hold buffers in the
        tree passes, 182,059 final, 48,115
+   * - cts2
+     - main8's placement, register clusters of 20 sinks and 50 um; clk_core
+       skew 83.6 at the tree estimate, against 65.6 for main8
+     - first tree pass
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 143,546 placed, 48,115
    * - main9p
      - commit 7f47b0b with SYNTH_KEEP=1: memories mapped early
      - detailed placement

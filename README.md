@@ -123,9 +123,10 @@ each needs every bench run to pass and test=workload_x1 does not.
   toward the divided trees to hold the crossing pairs within 80 ps. The
   misses come from the late west branch, about 55 ps above the mean, the
   same branch that launches the worst setup paths. Bringing it in needs
-  a new run from the tree stage, with that branch built nearer the root
-  and its leaf nets shorter than the 30-load net that routing made 17 ps
-  later than estimated.
+  a new run from the tree stage with that branch placed differently in
+  the tree. Smaller register clusters alone, for shorter leaf nets, made
+  the tree stage's estimate worse (run cts2: clk_core skew 83.6 ps against
+  65.6 ps, runs/cts2.rst).
 - The ECO stage (`make eco`) works on the routed database in one session
   per mode and corner (flow/eco.tcl). At SS the LVT cells on failing setup
   paths take their SLVT twins, and the timer's setup repair follows in a
