@@ -21,7 +21,7 @@ export REPORTS_DIR := $(REPORTS)
 # which the routing stages and the ECO's route pass set themselves.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: scan-stitch cts route eco eco-resize finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
+.PHONY: scan-stitch cts route eco eco-resize skew finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
 
 # ---------------------------------------------------------------- content stamps
 # As in the root Makefile: a stamp holds the checksums of a stage's inputs
@@ -116,9 +116,41 @@ $(eval $(call resize_round,5_9_resize,5_10_resize))
 
 eco-resize: $(RESULTS)/5_10_resize.odb
 
+# ---------------------------------------------------------------- clock skew
+# Threshold swaps in the clk_core tree delay early registers and the
+# capture registers of near-failing setup paths. Three sessions record the
+# hold and clock limits, one chooses the swaps at SS, and three give back
+# swaps on hold misses: func at FF, shift at FF and at SS. No cell moves and
+# no wire changes, so the swapped block's SPEF serves every pass.
+SKEW_INPUTS      := flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_8_swap_fast.odb $(RESULTS)/5_8_swap_fast.spef
+
+# $(1) pass, $(2) constraints
+define skew_limits
+$(eval $(call stamp,5_9_skew_$(1),flow/eco_skew.tcl flow/common.tcl $(SKEW_INPUTS) $(2),SKEW_PASS=$(1)))
+
+$(RESULTS)/5_9_skew_$(1).csv: $(STAMPS)/5_9_skew_$(1).sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "5_9_skew_$(1)"
+	@SKEW_PASS=$(1) $(TIME) $(BACK_END_OPENROAD) flow/eco_skew.tcl > $(LOGS)/5_9_skew_$(1).log 2>&1 || { rm -f $$@; tail -30 $(LOGS)/5_9_skew_$(1).log; exit 1; }
+	@tail -1 $(LOGS)/5_9_skew_$(1).log
+endef
+
+$(eval $(call skew_limits,limits_func_fast,$(FUNC_SDC)))
+$(eval $(call skew_limits,limits_shift_fast,$(SHIFT_SDC)))
+$(eval $(call skew_limits,limits_shift_slow,$(SHIFT_SDC)))
+
+SKEW_LIMITS      := $(foreach pass,limits_func_fast limits_shift_fast limits_shift_slow,$(RESULTS)/5_9_skew_$(pass).csv)
+
+$(eval $(call back_end_stage,5_9_skew_slow,flow/eco_skew.tcl,$(SKEW_INPUTS) $(SKEW_LIMITS) $(FUNC_SDC),SKEW_PASS=slow))
+$(eval $(call back_end_stage,5_9_skew_fast,flow/eco_skew.tcl,$(SKEW_INPUTS) $(RESULTS)/5_9_skew_slow.odb $(FUNC_SDC),SKEW_PASS=fast))
+$(eval $(call back_end_stage,5_9_skew_shift_fast,flow/eco_skew.tcl,$(SKEW_INPUTS) $(RESULTS)/5_9_skew_fast.odb $(SHIFT_SDC),SKEW_PASS=shift_fast))
+$(eval $(call back_end_stage,5_9_skew,flow/eco_skew.tcl,$(SKEW_INPUTS) $(RESULTS)/5_9_skew_shift_fast.odb $(SHIFT_SDC),SKEW_PASS=shift_slow))
+
+skew: $(RESULTS)/5_9_skew.odb
+
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_8_swap_fast.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_9_skew.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
