@@ -212,3 +212,24 @@ where the run reached the stage that measures them.
      - none
      - not run
      - 139,328 at synthesis, 144,029 placed, 48,115
+   * - skew1
+     - main8's swapped block; threshold swaps in the clk_core tree, an
+       earlier version of the skew stage of commit b19df69; reports lost
+       with the machine
+     - skew stage, before the final stage
+     - -0.8 clk_core on the swapped block's parasitics (was -11.5)
+     - -0.8
+     - +0.2 at SS, +2.0 at FF, func and shift mode
+     - no wire changes
+     - not run
+     - 182,059, 48,115
+   * - main10
+     - rebuild from synthesis of commit b19df69 and after: main8's RTL and
+       flow with the skew stage
+     - running: see runs/main10.rst for the stage reached
+     - -55.9 clk_core at global route
+     - -38,004.3 at global route
+     - +6.2 at SS, +0.2 at FF after the tree repair
+     - none at global route
+     - see runs/main10.rst
+     - 137,735 at synthesis, 48,115

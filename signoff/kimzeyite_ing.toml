@@ -6,9 +6,14 @@ include = "signoff/kimzeyite_ing.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The database that the checks read: the final one, or an earlier stage's
+# given by -D stage=NAME for a partial run while working.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/kimzeyite_ing/results/1_synth.v"
-odb   = "build/kimzeyite_ing/results/6_final.odb"
+odb   = "build/kimzeyite_ing/results/$stage.odb"
 gds   = "build/kimzeyite_ing/results/6_final.gds"
 
 # ---------------------------------------------------------------- macros

@@ -28,6 +28,17 @@ sign-off command's results on that database are in runs/main8.rst, and
 every open item is below or in `signoff/pending`. Runs main3 and main3e were the first
 routed databases, of the frozen RTL (runs/main3.rst, runs/main3e.rst).
 
+A skew stage (`make skew`, flow/eco_skew.tcl) now stands between the
+swapped block and the final stage. It delays early clk_core registers and
+the capture registers of near-failing paths by threshold swaps in the
+tree, without new cells or wires. An earlier version of it took run
+main8's swapped block from -11.5 to -0.8 ps of setup at SS and the
+clk_core spread from 96.9 to 79.4 ps, with hold at SS down to +0.2 ps,
+before the final stage and with no sign-off check run (run skew1,
+runs/skew1.rst, whose reports were lost with its machine). Run main10
+rebuilds the block from synthesis with that stage (runs/main10.rst); the
+figures below stay run main8's until it has finished.
+
 ## Targets and results
 
 The customer's targets are listed below with the figure measured on run
@@ -41,7 +52,7 @@ figures of earlier runs are kept there.
 | Receive throughput, x1 with destination-chosen subports | at least 128 bytes per cycle | **124.2 (open after three attempts)** | bench, test=workload_x1; runs/reader_x1.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | +0.4 ps | main8, placed report |
-| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at 13 endpoints (open after three attempts)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps; the sizing rounds reached -21.7 and -12.2 ps after their route passes and were not taken | main8, clock report |
+| clk_core setup at SS, routed, extracted | met | **-11.5 ps, TNS -53.3 ps at 13 endpoints (open after three attempts)**; -83.8 ps routed before the ECO, +2.6 ps after its setup pass on the routing stage's parasitics, -56.9 ps after its route pass, -11.5 ps after the threshold swaps; the sizing rounds reached -21.7 and -12.2 ps after their route passes and were not taken; -0.8 ps at one endpoint after an earlier version of the skew stage, on the swapped block's parasitics, not signed off | main8, clock report; skew1 |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +234.6 ps and +214.3 ps | main8, placed report |
 | Hold, func mode, routed, extracted | met | +20.6 ps at SS, +2.0 ps at FF | main8, clock report |
 | Cells | about 50,000 | **137,735 at synthesis, 143,546 placed, 182,059 final (open)** | main8; scripts/slvt_share.py |
@@ -109,7 +120,11 @@ each needs every bench run to pass and test=workload_x1 does not.
   final database keeps the swapped block. The worst paths are SLVT from
   end to end and launch on the late west branch of the clk_core tree, 77
   to 93 ps after their capture register's clock, so the fix is in the
-  tree, in a new run from the tree stage.
+  tree, in a new run from the tree stage. A fourth attempt delays the
+  capture registers instead, by threshold swaps in the tree (run skew1):
+  -0.8 ps at one endpoint on the swapped block's parasitics, before the
+  final stage; run main10 repeats it with the committed version of the
+  stage.
 - clk_core insertion at SS is 407.6 ps against 350 ps, and its skew 96.9 ps
   at SS and 83.7 ps at FF against 80 ps. On the routed database the latest
   registers hang on eight leaf buffers of the west half; their branch
