@@ -63,4 +63,36 @@ The global placement took 18 min, the first tree repair 75 min against
 2. Detailed routing and after
 =============================
 
-Not finished when this record was written.
+Detailed routing (twelve threads) ended with no violation after six
+iterations in 1 h 12 min (22.8 GB peak), against five iterations and
+1 h 20 min for run main8: 50,962, 7,252, 5,495, 189, 3 and 0
+violations, 1,578,140 um of wire (run main8: 1,578,142 um) and 1,948,062
+vias (1,947,617).
+
+The ECO's passes then read, at SS in func mode on the routed block's
+extracted parasitics:
+
+.. code-block:: text
+
+   5_3_eco_func_slow   before        setup worst    -92.7 ps  total   -31131.0 ps  hold worst     -4.7 ps
+   5_3_eco_func_slow   after         setup worst    -58.2 ps  total     -162.1 ps  hold worst      8.5 ps
+   5_3_eco_setup_slow  after repair  setup worst      4.7 ps  total        0.0 ps  hold worst      8.3 ps
+   5_4_eco_func_fast   before        hold at FF worst -22.6 ps, total -1027.5 ps
+
+Run main8 had read -83.8 ps before the ECO (the clock report) and +2.6
+ps after the setup pass. At the time of writing the shift passes had
+ended and the ECO's route pass (5_eco) was running; the threshold swaps,
+the skew stage, the final stage and every sign-off check were still to
+come, so this run has no final figures yet.
+
+3. Constraint audit, tried again
+================================
+
+The sign-off command is still version 1.6d. An sdc-only run
+(``signoff run signoff/kimzeyite_ing.toml --only sdc -D stage=5_route``)
+on this run's routed database, before the ECO, started at 15:23. Its
+func-mode audit at SS had written 74,312 rows in 57 minutes when this
+record was written and had not finished, so the audit-bound checks stay
+tool rows in the pending list. The same run on the placed database
+(``-D stage=3_3_detail_place``) stops at once: the check extracts
+parasitics and found no routed net.

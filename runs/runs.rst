@@ -226,10 +226,10 @@ where the run reached the stage that measures them.
    * - main10
      - rebuild from synthesis of commit b19df69 and after: main8's RTL and
        flow with the skew stage
-     - running: see runs/main10.rst for the stage reached
+     - ECO route pass running at the time of writing (runs/main10.rst)
      - -55.9 clk_core at global route
      - -38,004.3 at global route
      - +6.2 at SS, +0.2 at FF after the tree repair
      - none at global route
-     - see runs/main10.rst
+     - 0 violations in detailed routing
      - 137,735 at synthesis, 48,115
