@@ -21,7 +21,7 @@ export REPORTS_DIR := $(REPORTS)
 # which the routing stages and the ECO's route pass set themselves.
 BACK_END_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: scan-stitch cts route eco eco-resize skew finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
+.PHONY: scan-stitch cts route eco eco-resize skew final-eco finish views clock-report clock-report-cts slvt-share utilization signoff FORCE
 
 # ---------------------------------------------------------------- content stamps
 # As in the root Makefile: a stamp holds the checksums of a stage's inputs
@@ -91,12 +91,13 @@ $(eval $(call back_end_stage,5_8_swap_fast,flow/eco_swap.tcl,flow/corner.tcl flo
 eco: $(RESULTS)/5_8_swap_fast.odb
 
 # Cell sizing for setup at SS, with hold checked at FF, then a route pass
-# for the nets of moved cells, in two rounds: on the swapped block, then on
-# the first round's rerouted block. Each round's SPEF comes from a session
-# of its own, which writes no database. The rerouted blocks missed setup
-# by more than the swapped block (runs/main8.rst, section 8), so the final
-# stage does not take them, and the target keeps them for the record.
-# $(1) input, $(2) stem of the round
+# for the nets of moved cells. Each round's SPEF comes from a session of its
+# own, which writes no database. Two rounds on the swapped block, the second
+# on the first round's rerouted block, missed setup by more than the
+# swapped block (runs/main8.rst, section 8); the target keeps them for the
+# record. The final round works on the skew stage's block with a margin of
+# 5 ps, and the final stage takes it.
+# $(1) input, $(2) stem of the round, $(3) setup margin in ps
 define resize_round
 $(eval $(call stamp,$(1)_spef,flow/eco_resize.tcl flow/eco_nets.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/$(1).odb,RESIZE_PASS=extract RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
 
@@ -106,13 +107,13 @@ $(RESULTS)/$(1).spef: $(STAMPS)/$(1)_spef.sha256
 	@RESIZE_PASS=extract RESIZE_INPUT=$(1) RESIZE_STEM=$(2) $(TIME) $(BACK_END_OPENROAD) flow/eco_resize.tcl > $(LOGS)/$(1)_spef.log 2>&1 || { rm -f $$@; tail -30 $(LOGS)/$(1)_spef.log; exit 1; }
 	@tail -1 $(LOGS)/$(1)_spef.log
 
-$(eval $(call back_end_stage,$(2)_slow,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=slow RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
-$(eval $(call back_end_stage,$(2)_fast,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(2)_slow.odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=fast RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
-$(eval $(call back_end_stage,$(2),flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(2)_fast.odb $(FUNC_SDC),RESIZE_PASS=route RESIZE_INPUT=$(1) RESIZE_STEM=$(2)))
+$(eval $(call back_end_stage,$(2)_slow,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=slow RESIZE_INPUT=$(1) RESIZE_STEM=$(2) RESIZE_MARGIN=$(3)))
+$(eval $(call back_end_stage,$(2)_fast,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(1).odb $(RESULTS)/$(2)_slow.odb $(RESULTS)/$(1).spef $(FUNC_SDC),RESIZE_PASS=fast RESIZE_INPUT=$(1) RESIZE_STEM=$(2) RESIZE_MARGIN=$(3)))
+$(eval $(call back_end_stage,$(2),flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/$(2)_fast.odb $(FUNC_SDC),RESIZE_PASS=route RESIZE_INPUT=$(1) RESIZE_STEM=$(2) RESIZE_MARGIN=$(3)))
 endef
 
-$(eval $(call resize_round,5_8_swap_fast,5_9_resize))
-$(eval $(call resize_round,5_9_resize,5_10_resize))
+$(eval $(call resize_round,5_8_swap_fast,5_9_resize,20))
+$(eval $(call resize_round,5_9_resize,5_10_resize,20))
 
 eco-resize: $(RESULTS)/5_10_resize.odb
 
@@ -148,9 +149,16 @@ $(eval $(call back_end_stage,5_9_skew,flow/eco_skew.tcl,$(SKEW_INPUTS) $(RESULTS
 
 skew: $(RESULTS)/5_9_skew.odb
 
+# ---------------------------------------------------------------- final sizing
+# A resize round on the skew stage's block, for the last setup misses at SS
+# and the slew misses at FF. Its route pass keeps every other net's wires.
+$(eval $(call resize_round,5_9_skew,5_11_resize,5))
+
+final-eco: $(RESULTS)/5_11_resize.odb
+
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_9_skew.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_11_resize.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 

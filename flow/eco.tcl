@@ -23,57 +23,6 @@ if {$pass_index < 0} {
 set pass_input  [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$pass_index - 1}]] : "5_route"}]
 set pass_output [dict get $pass_order $eco_pass]
 
-# ---------------------------------------------------------------- slew splits
-# The signal nets that drive a pin over its slew limit, from the timer's
-# report. Clock nets are the tree stage's.
-proc slow_slew_nets {} {
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
-    if {$inst eq "NULL"} {
-      error "slew report names $inst_name, which is not in the block"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {[$net getSigType] eq "CLOCK"} continue
-    if {$net ni $nets} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Pins split in halves across the longer side until each group is small.
-proc load_groups {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -command [list compare_location $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
-  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]
-}
-
-proc compare_location {axis first second} {
-  expr {[lindex [[$first getInst] getLocation] $axis] - [lindex [[$second getInst] getLocation] $axis]}
-}
-
-proc group_centre {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  list [microns [expr {round($x / [llength $iterms])}]] [microns [expr {round($y / [llength $iterms])}]]
-}
-
 # ---------------------------------------------------------------- repair passes
 if {$eco_pass ne "route"} {
   set repair_mode   [dict get {func_slow func setup_slow func func_fast func shift_slow shift shift_fast shift} $eco_pass]
@@ -205,19 +154,7 @@ if {$eco_pass ne "route"} {
   # each such net are split by place into groups of at most 16, and each
   # group gets a buffer at its centre.
   set slow_nets [slow_slew_nets]
-  foreach net $slow_nets {
-    set index 0
-    foreach group [load_groups [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-      }] 16] {
-      set location [group_centre $group]
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name slew_split_[$net getId]_$index \
-        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-        -location $location
-      incr index
-    }
-  }
+  split_slow_nets $slow_nets
   lappend lines [format "  nets split for slew %d" [llength $slow_nets]]
   if {$hold_worst < 0 && [catch {repair_timing -hold -hold_margin 8 -max_utilization 75} message]} {
     puts "hold repair stopped: $message"

@@ -70,6 +70,75 @@ proc legalize_new_cells {old_insts} {
   check_placement -verbose
 }
 
+# ---------------------------------------------------------------- slew splits
+# The signal nets that drive a pin over its slew limit, from the timer's
+# report. Clock nets are the tree stage's.
+proc slow_slew_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    if {$inst eq "NULL"} {
+      error "slew report names $inst_name, which is not in the block"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Pins split in halves across the longer side until each group is small.
+proc load_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list compare_location $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]
+}
+
+proc compare_location {axis first second} {
+  expr {[lindex [[$first getInst] getLocation] $axis] - [lindex [[$second getInst] getLocation] $axis]}
+}
+
+proc group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  list [microns [expr {round($x / [llength $iterms])}]] [microns [expr {round($y / [llength $iterms])}]]
+}
+
+# Each net's input pins are split by place into groups of at most 16, and
+# each group gets a buffer at its centre.
+proc split_slow_nets {nets} {
+  foreach net $nets {
+    set index 0
+    foreach group [load_groups [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }] 16] {
+      set location [group_centre $group]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name slew_split_[$net getId]_$index \
+        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location $location
+      incr index
+    }
+  }
+}
+
 # ---------------------------------------------------------------- route pass
 # The changed nets lose their wires and global routes, and only they are
 # routed globally again, since the global router leaves nets with wires
@@ -90,17 +159,19 @@ proc legalize_new_cells {old_insts} {
 # round therefore removes every wire, and detailed routing follows the
 # global routes of the whole block. With keep_wires set, as in the sizing
 # rounds, whose input wires are intact, the other nets keep their wires.
+#
+# Around kept wires the detailed router can stop in its first iteration
+# with DRT-1231, a pin without access point, on a net that the pass did not
+# change: a kept wire ends on the pin inside a routing window that holds
+# none of the pin's access points. On run main11's skew-stage block and on
+# its ECO's rerouted block it stopped so on the same scan enable pin, with
+# or without a resized cell. That net then loses its wires too, and the
+# router runs again, up to seven times; each such net is listed in the
+# pass's report and in ${stem}_access_nets.txt.
 proc route_changed_nets {changed stem {keep_wires 0}} {
   global min_routing_layer max_routing_layer reports_dir
   set block [ord::get_db_block]
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-  }
+  clear_net_routes $changed
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment M2 0.45
@@ -108,6 +179,7 @@ proc route_changed_nets {changed stem {keep_wires 0}} {
   set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
   global_route -congestion_iterations 50 -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
 
+  set access_nets {}
   if {!$keep_wires} {
     set removed 0
     foreach net [$block getNets] {
@@ -116,17 +188,62 @@ proc route_changed_nets {changed stem {keep_wires 0}} {
       incr removed
     }
     puts "wires removed from $removed nets"
+    detailed_route_pass $stem
+  } else {
+    for {set attempt 1} {1} {incr attempt} {
+      set log $reports_dir/${stem}_route_attempt$attempt.log
+      if {![catch {tee -file $log [list detailed_route_pass $stem]} message]} break
+      if {$message ne "DRT-1231" || $attempt == 8} {
+        error "route pass stopped in attempt $attempt: $message"
+      }
+      set stream [open $log]
+      set text [read $stream]
+      close $stream
+      if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+        error "route pass stopped in attempt $attempt on DRT-1231 without a pin named in $log"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+        error "route pass: no net on $inst_name/$pin_name, named by DRT-1231"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {[$net getName] in $changed || [$net getName] in $access_nets} {
+        error "route pass: DRT-1231 on $inst_name/$pin_name, whose net [$net getName] has no kept wires"
+      }
+      puts "route pass attempt $attempt: DRT-1231 on $inst_name/$pin_name, net [$net getName] loses its wires too"
+      lappend access_nets [$net getName]
+      clear_net_routes [list [$net getName]]
+      global_route -congestion_iterations 50 -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
+    }
   }
-
-  detailed_route \
-    -output_drc           $reports_dir/${stem}_drc.rpt \
-    -drc_report_iter_step 10 \
-    -droute_end_iter      64 \
-    -verbose              1
+  set stream [open $reports_dir/${stem}_access_nets.txt w]
+  puts $stream [join $access_nets \n]
+  close $stream
 
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets after the route pass"
   }
+  return $access_nets
+}
+
+proc clear_net_routes {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
+
+proc detailed_route_pass {stem} {
+  detailed_route \
+    -output_drc           $::reports_dir/${stem}_drc.rpt \
+    -drc_report_iter_step 10 \
+    -droute_end_iter      64 \
+    -verbose              1
 }
 
 # ---------------------------------------------------------------- pass report

@@ -12,10 +12,14 @@
 # rectangles from the session's wires.
 # RESIZE_PASS=slow: size up cells on failing setup paths at SS, with a
 # margin for the route pass, and list them.
-# RESIZE_PASS=fast: apply the list to the swapped block and legalize, time
-# hold at FF on the same parasitics, and give back their old cell to
-# resized cells on any path that then misses hold.
-# RESIZE_PASS=route: route the nets of moved cells again.
+# RESIZE_PASS=fast: apply the list to the swapped block, split the nets
+# that come within 5% of their slew limit at FF, legalize, time hold at FF
+# on the same parasitics, and give back their old cell to resized cells on
+# any path that then misses hold.
+# RESIZE_PASS=route: route the nets of moved and new cells again, around
+# the wires of every other net.
+#
+# RESIZE_MARGIN is the setup margin of the sizing, in ps.
 
 source flow/common.tcl
 source flow/corner.tcl
@@ -57,11 +61,13 @@ if {$resize_pass eq "route"} {
   set stream [open $changed_file]
   set changed [split [string trim [read $stream]] \n]
   close $stream
-  puts "nets changed by the sizing: [llength $changed]"
+  set access_nets {}
   if {[llength $changed]} {
-    route_changed_nets $changed $stem 1
+    set access_nets [route_changed_nets $changed $stem 1]
   }
-  write_db $results_dir/$stem.odb
+  write_pass [list "Route pass of $stem around kept wires" \
+    "  nets changed by the sizing and the slew splits: [llength $changed]" \
+    "  nets given new wires for pin access: [llength $access_nets] [join $access_nets " "]"] $stem
   exit
 }
 
@@ -106,9 +112,10 @@ if {$resize_pass eq "slow"} {
   # (grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster), with or
   # without the global routes. This session therefore drops every wire and
   # global route, times on the SPEF alone, and keeps only the list of
-  # resized cells; its database is kept for the record. The 20 ps margin is
-  # kept for the route pass, which gives every net of a moved cell new
-  # wires.
+  # resized cells; its database is kept for the record. The margin is kept
+  # for the route pass, which gives every net of a moved cell new wires:
+  # 20 ps in the rounds on the swapped block, whose route pass made every
+  # wire afresh, and less where only the changed nets are routed again.
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
@@ -126,7 +133,7 @@ if {$resize_pass eq "slow"} {
   # pins (42 cells in the second round), which the list carries as each
   # changed cell's pins and nets. Without them the second round ended at
   # -12.2 ps instead of +2.1 ps.
-  repair_timing -setup -setup_margin 20 -sequence sizeup -skip_gate_cloning -skip_buffering -max_passes 50
+  repair_timing -setup -setup_margin $::env(RESIZE_MARGIN) -sequence sizeup -skip_gate_cloning -skip_buffering -max_passes 50
 
   set resized {}
   foreach inst [$block getInsts] {
@@ -177,6 +184,19 @@ if {$resize_pass eq "slow"} {
   }
   close $stream
   lappend lines "  list of the slow pass applied: [dict size $resized] cells resized" [session_slack "after resizes"]
+
+  # ---------------------------------------------------------------- slew
+  # Run main11's final database missed the slew limit at FF on five pins
+  # of one scan enable net of 65 loads (0.3226 ns against 0.32), whose
+  # wires the ECO's route pass had made after the ECO's passes had timed
+  # it. This pass times the routed wires, and a net keeps them unless it
+  # changes here, so 5% of the limit (the cell library's 320 ps on every
+  # pin) is margin enough. Such nets are split as in the ECO.
+  set_max_transition [expr {0.95 * 320}] [current_design]
+  set slow_nets [slow_slew_nets]
+  split_slow_nets $slow_nets
+  lappend lines [format "  nets split for slew within 5%% of the limit %d: %s" [llength $slow_nets] \
+    [join [lmap net $slow_nets {$net getName}] " "]]
   legalize_new_cells $old_insts
 
   # ---------------------------------------------------------------- hold check
