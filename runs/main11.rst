@@ -342,3 +342,45 @@ met), scripts/slvt_share.py and scripts/utilization.tcl (section 5,
 PASS), and scripts/scan_shift.sh on the final netlist (SCAN SHIFT PASS,
 all sixteen chains, 3,498 cycles of 10 ns).
 
+
+8 Constraint audit
+==================
+
+The sign-off command's constraint audit ran on this run's final
+database in a run of its own, ``signoff run signoff/kimzeyite_ing.toml
+--only sdc,constrained,exceptions,clocks -j 2`` with signoff 1.6d, in
+10,497 s (2 h 55 min): func mode first (67 minutes), then shift mode.
+Its build folder was lost when the machine was replaced, so what
+follows is what the session read off the run's output and reports
+before that; the reports themselves are not kept.
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 22 of 25,265 register clock pins over; worst
+             u_reader.g_stream[0].u_stream.pair_hot_q[2][3]$_SDFF_PP0_/CLK
+             0.10997 ns (at most 0.06)
+           fail slew/shift/TT: the same 22 pins
+
+The three passing checks each noted that nothing failed under their
+pending rows, which named the audit's run time, and that the rows
+should go once their fault was mended. port_skew passed at SS, TT and
+FF: the port registers of clk_core lie within 29.7 ps (limit 50 ps)
+and those of scan_clk within 0.333 ns (limit 0.5 ns).
+
+The clocks check's slew miss is a real one. The 22 pins over 60 ps at
+TT are reader and arbiter registers (pair_hot_q of stream 0,
+u_arbiter.pointer_q[0], bank_rd_row bits 22, 25 and 54, read_beat_q,
+and u_aligner.bank_wr_data[264]); the worst pin's leaf net,
+clknet_leaf_132_core_clk_regs, has 30 loads over a box from (44.9,
+69.7) to (81.5, 168.8) um and is driven by a BUFx16f SLVT at (55.3,
+127.7) um, under clknet_6_15__leaf_core_clk_regs. The wire of so long a
+net sets the slew at its far loads, so a larger leaf buffer would not
+mend it. The memory banks' rclk pins, read at up to 180.9 ps at TT in
+the timing run, are not among the counted pins; their Liberty view's
+default maximum transition is 227 ps.
+
+The record check, which needs a whole run, was not run.

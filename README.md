@@ -170,18 +170,22 @@ each needs every bench run to pass and test=workload_x1 does not.
   1 h 28 min for the ECO's route pass, which removes every wire.
 - The sign-off command's clocks, sdc, constrained, exceptions and record
   checks need its constraint audit, which traces each of the 3,777 ports
-  alone, before and after the exceptions, in each mode. With signoff 1.6d
-  it traced 1,169 ports in 63 minutes in func mode on run main8's routed
-  database, about 7 hours a mode, which is longer than a working session,
-  in which every run stops. These checks therefore stand in
-  `signoff/pending` as tool rows. On run main3e, with an earlier version,
-  the clocks check failed port_skew at the two divider registers, which
-  led to the fourth RTL change after freeze. The project's clock report
-  now measures each port register against its clock's mean arrival in
-  place of that item: on run main11's final database every one of the
-  3,691 is within its limit (29.7 ps at most, against 50 ps on clk_core). The
-  early run in CI passes sdc, constrained and exceptions on the placed
-  database.
+  alone, before and after the exceptions, in each mode. On run main11's
+  final database it ran in a run of its own with two jobs in 2 h 55 min
+  (runs/main11.rst, section 8): sdc, constrained and exceptions pass, and
+  clocks passes 14 of 16 items, port_skew among them (clk_core's port
+  registers within 29.7 ps, against 50 ps). It fails clock pin slew at TT
+  in both modes: 22 of 25,265 register clock pins are over 60 ps, up to
+  110.0 ps, at the far loads of one clk_core leaf net of 30 loads over 37
+  x 99 um (clknet_leaf_132_core_clk_regs), a miss listed in
+  `signoff/pending`. The clock leaf twin stage (flow/eco_clock.tcl) is
+  written for it. The record check needs a whole run, audit included, on
+  one final database, and has not been run. On run main3e, with an
+  earlier version, the clocks check failed port_skew at the two divider
+  registers, which led to the fourth RTL change after freeze. The
+  project's clock report also measures each port register against its
+  clock's mean arrival: on run main11's final database every one of the
+  3,691 is within its limit (29.7 ps at most, against 50 ps on clk_core).
 - The timing models (`make views`) time every data port from the clk_core
   pin. OpenROAD's write_timing_model drops the paths of clocks generated
   inside the block, so the view stage measures the ports on clk_half and
@@ -205,16 +209,19 @@ each needs every bench run to pass and test=workload_x1 does not.
   2.24%) pass; slack fails only setup in func mode at SS (-0.8 ps at one
   endpoint), and electrical fails on slew at FF on one scan enable net
   (0.3226 ns against 0.32 ns), both listed in `signoff/pending`. bench,
-  coverage and mutants stay open on workload_x1, and the audit-bound
-  checks (clocks, sdc, constrained, exceptions, record) are tool rows.
+  coverage and mutants stay open on workload_x1. The constraint audit,
+  run apart, passes sdc, constrained and exceptions and fails clock pin
+  slew at TT (above); record was not run.
   The rtl check is open on its pending rows only (3,282 registers and 136
   macro inputs that differ from the RTL, all behind memory words), and
   gatesim on test=workload_x1 alone, on both netlists (22 of 24 runs
   pass).
-- `make signoff` has not been run end to end from a clean checkout: its
-  constraint audit alone takes longer than a working session. Run main11
-  ran every stage to the final database in one make call from an empty
-  build folder (about 3.6 hours), and its sign-off was split by `--only`.
+- `make signoff` has not been run end to end from a clean checkout: the
+  stages to the final database take about four hours from an empty build
+  folder (run main11: about 3.6 hours to the skew stage's final
+  database), and the whole sign-off run with its constraint audit about
+  three more, so the two do not fit in one working session. Run main11's
+  sign-off was split by `--only`, and its audit ran apart.
 
 ## RTL changes after freeze
 
@@ -287,7 +294,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers, no M1 rail run over 5.4 um without a via | a bank flipped to R0; the grid with the core straps stopped at the 2 um macro halo (a 27 um VSS rail run) |
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
-| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, standing in for the sign-off clocks check's port_skew item while that check's constraint audit outlasts a session | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item (which passed on run main11's final database) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
 | `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main8 (3,498 shift cycles, 30 minutes), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 `scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
