@@ -256,3 +256,17 @@ where the run reached the stage that measures them.
      - none after 7 extra iterations; none in the ECO's route pass
      - 0 violations in detailed routing, 0 after the ECO's route pass
      - 137,735 at synthesis, 143,546 placed, 182,017 final, 48,115
+   * - main12
+     - run main11's build folder at commit f57c982: a final resize round
+       on the skew stage's block (one OR5x1 to OR5x2, one scan enable net
+       split for slew at FF) with a route pass around kept wires that
+       gives a net new wires where DRT-1231 names its pin
+     - final database, GDS; sign-off cut off when its machine was
+       replaced (runs/main12.rst)
+     - +3.5 clk_core after the sizing, before its route pass; not measured
+       after it
+     - 0.0 before the route pass
+     - +8.7 at SS, +0.6 at FF before the route pass
+     - not run (kept global routes)
+     - 0 violations after the route pass (53, 1, 0)
+     - 182,022 final (5 split buffers added), 48,115
