@@ -156,6 +156,23 @@ $(eval $(call resize_round,5_9_skew,5_11_resize,5))
 
 final-eco: $(RESULTS)/5_11_resize.odb
 
+# ---------------------------------------------------------------- clock slew
+# Leaf nets with a clock pin near the clocks check's slew limit at TT get a
+# twin of their leaf buffer for their farther half (flow/eco_clock.tcl):
+# a plan session at TT, which extracts the block and writes the SPEF, a
+# session that adds the twins, and the route pass of the resize round.
+CLOCK_ENV := CLOCK_INPUT=5_11_resize CLOCK_STEM=5_12_clock
+$(eval $(call stamp,5_12_clock_plan,flow/eco_clock.tcl flow/eco_nets.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/5_11_resize.odb $(FUNC_SDC),CLOCK_PASS=plan $(CLOCK_ENV)))
+
+$(RESULTS)/5_12_clock_plan.txt: $(STAMPS)/5_12_clock_plan.sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "5_12_clock_plan"
+	@CLOCK_PASS=plan $(CLOCK_ENV) $(TIME) $(BACK_END_OPENROAD) flow/eco_clock.tcl > $(LOGS)/5_12_clock_plan.log 2>&1 || { rm -f $@; tail -30 $(LOGS)/5_12_clock_plan.log; exit 1; }
+	@tail -1 $(LOGS)/5_12_clock_plan.log
+
+$(eval $(call back_end_stage,5_12_clock_fast,flow/eco_clock.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_11_resize.odb $(RESULTS)/5_12_clock_plan.txt $(FUNC_SDC),CLOCK_PASS=apply $(CLOCK_ENV)))
+$(eval $(call back_end_stage,5_12_clock,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_12_clock_fast.odb $(FUNC_SDC),RESIZE_PASS=route RESIZE_INPUT=5_11_resize RESIZE_STEM=5_12_clock))
+
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
 $(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_11_resize.odb))

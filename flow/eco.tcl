@@ -2,12 +2,7 @@
 # eco.tcl : timing and slew ECO on the routed database
 # ============================================================================
 
-source flow/common.tcl
-source flow/corner.tcl
 source flow/eco_nets.tcl
-set_thread_count 4
-suppress_message STA 1212
-suppress_message ORD 2056
 
 # One session per mode and corner, as after the tree: func at SS, the
 # timer's setup repair at SS, func at FF, shift at SS and at FF. Cells are

@@ -2,6 +2,27 @@
 # eco_nets.tcl : changed nets, legalization and route pass of an ECO
 # ============================================================================
 
+# Every ECO session sources this file first: the project's settings and
+# corners, four threads.
+source flow/common.tcl
+source flow/corner.tcl
+set_thread_count 4
+suppress_message STA 1212
+suppress_message ORD 2056
+
+# A timing session on a routed block's SPEF: the corner's libraries, the
+# database, the platform's wire values, the flow's dont-use list and the
+# func mode's constraints.
+proc read_extracted {corner odb spef} {
+  read_corner $corner
+  read_db $odb
+  source $::platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints $::func_sdc
+}
+
 # ---------------------------------------------------------------- net signatures
 # A net counts as changed when its pins, or the place or size of a cell on
 # it, changed in the pass. A cell that only takes another threshold voltage

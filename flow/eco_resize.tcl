@@ -21,12 +21,7 @@
 #
 # RESIZE_MARGIN is the setup margin of the sizing, in ps.
 
-source flow/common.tcl
-source flow/corner.tcl
 source flow/eco_nets.tcl
-set_thread_count 4
-suppress_message STA 1212
-suppress_message ORD 2056
 
 set resize_pass $::env(RESIZE_PASS)
 if {$resize_pass ni {extract slow fast route}} {
@@ -74,13 +69,7 @@ if {$resize_pass eq "route"} {
 # ---------------------------------------------------------------- timing session
 set corner [dict get {slow slow fast fast} $resize_pass]
 set output ${stem}_$resize_pass
-read_corner $corner
-read_db $results_dir/$input.odb
-source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
-read_spef $spef
-set ::clock_tree_built 1
-read_constraints $func_sdc
+read_extracted $corner $results_dir/$input.odb $spef
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -20,12 +20,7 @@
 # each mode and corner give back the swaps on the clock path of any hold
 # endpoint that misses.
 
-source flow/common.tcl
-source flow/corner.tcl
 source flow/eco_nets.tcl
-set_thread_count 4
-suppress_message STA 1212
-suppress_message ORD 2056
 
 set skew_pass $::env(SKEW_PASS)
 set pass_setting [dict create \

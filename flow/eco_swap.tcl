@@ -14,12 +14,7 @@
 # hold at FF on the same parasitics, and give back their LVT cell to
 # swapped cells on any path that then misses hold.
 
-source flow/common.tcl
-source flow/corner.tcl
 source flow/eco_nets.tcl
-set_thread_count 4
-suppress_message STA 1212
-suppress_message ORD 2056
 
 set swap_pass $::env(SWAP_PASS)
 set corner    [dict get {slow slow fast fast} $swap_pass]
