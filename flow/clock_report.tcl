@@ -25,8 +25,9 @@ set skew_limit      80.0
 # clock's mean arrival at its registers, so each port register must sit
 # near that mean: within 5% of its clock's period or 30 ps, whichever is
 # more, as the sign-off clocks check asks of ASAP7 blocks (its port_skew
-# item). This stands in for that item while the sign-off command's
-# constraint audit, which the check needs, takes longer than a session.
+# item). The clocks check needs the sign-off command's constraint audit,
+# about three hours on the final database, so this report gives the same
+# figure at every stage and on every run where the audit is not run.
 set clock_period [dict create clk_core 1000.0 clk_half 2000.0 clk_qtr 4000.0]
 
 # ---------------------------------------------------------------- design
