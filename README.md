@@ -126,9 +126,16 @@ each needs every bench run to pass and test=workload_x1 does not.
   resize, OR5x1 to OR5x2, met +3.5 ps on the skew stage's parasitics,
   but the route pass of its six nets stopped on a pin access error
   (DRT-1231) at a flip-flop far from the resized cell, and so did the
-  same route pass with no cell changed, so the resize was not taken and
-  the route pass with kept wires needs a fix first (runs/main11.rst,
-  section 6).
+  same route pass with no cell changed, so the resize was not taken in
+  run main11 (runs/main11.rst, section 6). The route pass now gives the
+  net that DRT-1231 names new wires as well and routes again, and a final
+  resize round on the skew stage's block (`make final-eco`,
+  `results/5_11_resize.odb`, margin 5 ps) takes that resize (+3.5 ps
+  before its route pass) and splits the scan enable net of the slew miss
+  at FF behind five buffers. In run main12 its route pass stopped once on
+  DRT-1231, gave that net new wires and ended with no violation, and the
+  final stage wrote its database, but the machine was replaced before
+  the clock report or the sign-off run on it had ended (runs/main12.rst).
 - clk_core insertion at SS is 404.6 ps against 350 ps on run main11. Its
   skew is within 80 ps since the skew stage (78.9 ps at SS, 73.4 ps at
   FF; 92.8 ps at SS on the swapped block). On run main8's routed database
@@ -344,6 +351,8 @@ The make targets are listed below.
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, routing of the changed nets along kept global routes, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make eco-resize` | The two cell sizing rounds on the swapped block, each with a route pass of the changed nets (`results/5_10_resize.odb`), kept for the record and not taken by the final stage |
+| `make skew`, `make final-eco` | The skew stage (threshold swaps in the clk_core tree, `results/5_9_skew.odb`), then the final resize round on its block with a route pass around kept wires (`results/5_11_resize.odb`), which the final stage takes |
+| `make build/kimzeyite_ing/results/5_12_clock.odb` | The clock leaf twin stage on the final resize round's block (flow/eco_clock.tcl): a plan at TT, the twins, and a route pass; not yet taken by the final stage |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
@@ -354,3 +363,12 @@ The placed report is `reports/3_4_report.txt`, with the worst setup paths in
 `reports/3_4_setup_paths.txt` and a picture of the placed cells, coloured by
 unit, in `reports/3_4_placement.png`. Each stage's log, with its run time and
 peak memory on the last line, is in `logs/`.
+
+Detailed routing and the ECO's route passes take about 23 GB on twelve
+threads (run main11: 22.6 GB), so on a machine of 47 GB no route pass
+runs beside another one or beside a gate-level simulation's compile (up
+to 9 GB for one C++ compiler process); run main12's sign-off groups,
+started side by side with such a compile, had one group stopped by the
+out-of-memory killer. Stage times differ by machine: run main11's stages
+ran 1.5 to 2 times as fast as run main10's, and run main13's about half
+as fast as run main11's.
