@@ -270,3 +270,16 @@ where the run reached the stage that measures them.
      - not run (kept global routes)
      - 0 violations after the route pass (53, 1, 0)
      - 182,022 final (5 split buffers added), 48,115
+   * - main13
+     - rebuild from synthesis at commit f57c982 on a new machine, about
+       half as fast as run main11's; parts from run main11 by one cell in
+       each shift repair pass
+     - the ECO's last repair pass (5_6_eco_shift_fast); its route pass
+       not started in the session (runs/main13.rst)
+     - -140.5 clk_core routed, extracted; +5.6 after the ECO's setup pass
+       on the routed parasitics
+     - -13,297.4 routed
+     - -5.2 at SS, -29.9 at FF routed; +8.0 at FF after the hold passes
+     - none at global route
+     - 0 violations in detailed routing (nine iterations)
+     - 137,735 at synthesis, 143,546 placed, 48,115

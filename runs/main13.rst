@@ -1,0 +1,106 @@
+=====================================================
+Run main13: rebuild from synthesis on a new machine
+=====================================================
+
+The machine that held run main12's build folder was replaced, so this
+run rebuilt the block from the committed files with ``make
+build/kimzeyite_ing/results/5_11_resize.odb`` at commit f57c982 (RTL of
+commit 691d52e), on a new machine of the same kind, with four threads a
+session as the flow pins them and twelve in detailed routing. The
+commits made while it ran (to 0609316) changed documentation, a comment
+in the clock report, the clock leaf twin stage's files, and the ECO
+scripts, whose common opening lines and extracted-timing load moved into
+flow/eco_nets.tcl without a change of effect; the stages up to detailed
+routing read none of those files, and the ECO stages read them as
+committed. The stages ran about half as fast as
+on run main11's machine: the tree stage took 442 s (run main11: 3.6
+minutes) and its first repair session 1 h 45 min (51 minutes).
+
+Times are in ps, at SS in func mode unless another corner or mode is
+named.
+
+1 Reproduction of run main11
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and figure
+     - Run main11
+     - Run main13
+   * - Synthesis, cells
+     - 137,735
+     - 137,735
+   * - Placement repair: clk_core endpoints failing, cells resized
+       (threshold swaps), buffers added
+     - 2,423, 1,088 (860), 82
+     - 2,423, 1,088 (860), 82
+   * - Cells placed
+     - 143,546
+     - 143,546
+   * - Tree stage, clk_core at SS (late): mean and latest register
+     - 374.4, 406.5
+     - 374.4, 406.5
+   * - Tree repair, func at SS: cells added, setup and hold after
+     - 7,144, +0.3 and +6.2
+     - 7,144, +0.3 and +6.2
+   * - Tree repair, func at FF: cells added, hold after
+     - 16,707, +0.2
+     - 16,707, +0.2
+   * - Tree repair, shift at SS and FF: cells added, hold after
+     - 3,101, +29.3; 6,999, +9.1
+     - 3,100, +29.3; 7,000, +9.1
+   * - Global route: overflow, wire length, setup with its parasitics
+     - none, 1,903,401 um, -55.9 (TNS -38,004.3)
+     - none, 1,902,823 um, -75.8 (TNS -37,330.6)
+
+Run main13 follows run main11 to the figure through the func mode's
+tree repair passes. The shift mode's passes at SS and FF part from it by
+one cell each, on a machine of another speed at the same thread count,
+and global routing then reads 578 um less wire and 19.9 ps worse setup
+on its own parasitics. The later stages are therefore not a copy of run
+main11's.
+
+2 Routed block and the ECO's passes
+===================================
+
+Detailed routing (twelve threads) took 1 h 8 min with a peak of 22.8
+GB: 51,005, 7,257, 5,469, 179, 9, 4, 1, 1 and 0 violations in nine
+iterations, 1,577,633 um of wire and 1,946,254 vias (run main11: six
+iterations, 1,578,165 um). The project's clock report on the routed
+database, extracted (flow/clock_report.tcl with CLOCK_ODB set to
+5_route.odb, in a folder of its own):
+
+.. code-block:: text
+
+   Clocks of kimzeyite_ing at slow, func mode, 5_route.odb, parasitics extracted
+     clk_core      22616    310.9    355.8    414.9    104.1      350
+     clk_half       2563    363.9    392.6    411.7     47.8      420
+     clk_qtr          84    349.1    357.7    362.1     13.0      420
+     setup worst   -140.5  total   -13297.4
+     hold  worst     -5.2  total       -7.5
+   FAIL clk_core insertion 414.9 ps above 350 ps
+   FAIL clk_core skew 104.1 ps above 80 ps
+   FAIL 64 crossing register pairs with more than 80 ps of skew
+
+   Clocks of kimzeyite_ing at fast, func mode, 5_route.odb, parasitics extracted
+     clk_core      22616    208.0    242.7    300.4     92.4      350
+     setup worst    193.1  total        0.0
+     hold  worst    -29.9  total    -1302.5
+   FAIL clk_core skew 92.4 ps above 80 ps
+
+Run main11's routed block read -92.8 ps of setup, 411.1 ps of clk_core
+insertion and 96.3 ps of skew at SS; every port register here is within
+its limit (33.0 ps at most against 50 ps on clk_core). The ECO's passes
+on this block:
+
+.. code-block:: text
+
+   5_3_eco_func_slow   setup -140.5 -> -35.5 ps (3,331 SLVT swaps, SLVT 9.2%), hold +9.4 ps, 48 cells
+   5_3_eco_setup_slow  setup -35.5 -> +5.6 ps (2 endpoints), 8 cells
+   5_4_eco_func_fast   hold at FF -23.4 -> +8.0 ps, 2,198 cells
+   5_5_eco_shift_slow  hold at SS +16.3 ps, 6 cells for slew
+   5_6_eco_shift_fast  hold at FF -12.0 -> +8.0 ps, 1,377 cells
+
+against 5,162 swaps, 1,516 and 97 cells in run main11. Each pass took
+four to eight minutes.
