@@ -104,3 +104,63 @@ on this block:
 
 against 5,162 swaps, 1,516 and 97 cells in run main11. Each pass took
 four to eight minutes.
+
+3 Trial of the clock leaf twin stage on the routed block
+========================================================
+
+flow/eco_clock.tcl ran on this run's routed database (5_route.odb) in a
+build folder of its own, with the stem twin1: a plan at TT, the twins,
+and the route pass of flow/eco_resize.tcl around kept wires. Then the
+plan pass again on its result (stem twin1_after), to count what was
+left, and the clock report at SS and FF.
+
+.. code-block:: text
+
+   Clock pin slew at TT on 5_route, func mode, extracted: 50 register clock pins over 54 ps, 40 over 60 ps, on 3 nets, worst 160.4 ps
+     clknet_leaf_132_core_clk_regs: 30 loads, worst 107.9 ps, driver clkbuf_leaf_132_core_clk_regs; twin takes 15 loads at (57.1, 98.8) um
+     clknet_leaf_11_half_clk_regs: 30 loads, worst 62.0 ps, driver clkbuf_leaf_11_half_clk_regs; twin takes 15 loads at (115.1, 217.3) um
+     clknet_leaf_408_core_clk_regs: 30 loads, worst 160.4 ps, driver clkbuf_leaf_408_core_clk_regs; twin takes 15 loads at (77.7, 88.6) um
+   Clock leaf twins on 5_route at slow, func mode, extracted parasitics of 5_route
+     before         setup worst   -140.5 ps  total   -13297.4 ps  hold worst     -5.2 ps  total       -7.5 ps
+     twins added: 3, nets changed: 9
+     after twins    setup worst   -140.5 ps  total   -13588.2 ps  hold worst    -28.0 ps  total      -86.8 ps
+   Route pass of twin1 around kept wires
+     nets changed by the sizing and the slew splits: 9
+     nets given new wires for pin access: 1 net32836
+   Clock pin slew at TT on twin1, func mode, extracted: 0 register clock pins over 54 ps, 0 over 60 ps, on 0 nets, worst 0.0 ps
+
+The leaf net of run main11's clocks miss (clknet_leaf_132) is among the
+three, and one more clk_core leaf net is worse here (160.4 ps). After
+the twins no register clock pin is over 54 ps at TT.
+
+The route pass's first attempt stopped on DRT-1231 at another scan
+enable pin (u_intake.u_tracker0.lookahead_chain[82]), whose net then got
+new wires. The second attempt did not converge: 230, 52 and 48
+violations, then 47 from its fourth iteration to its last, the 45th (36
+shorts, 9 end-of-line keep-outs, one end-of-line spacing and one metal
+spacing), nearly all between the rerouted clock nets (the three leaf nets, the twins' nets and the
+upstream nets clknet_6_15 and clknet_6_26, which gained the twins'
+inputs) and kept wires of signal nets, on M3, M5 and M6. The pass took
+48 minutes and wrote its database with those violations, so the stage
+is not taken by the final stage. The pass must give the nets that
+short with the rerouted clock nets new wires too, as it does for a pin
+without access; or the twins go ahead of the ECO's route pass, which
+routes every net afresh along the global routes.
+
+The clock report on the result, extracted (the shorts aside), against
+the routed block of section 2:
+
+.. code-block:: text
+
+                         5_route.odb            twin1.odb
+   SS clk_core   max, skew   414.9, 104.1 ps    398.5, 87.6 ps
+   SS setup, hold            -140.5, -5.2 ps    -140.5, -5.1 ps (TNS -13,447.6)
+   FF clk_core   max, skew   300.4, 92.4 ps     285.1, 77.1 ps
+   FF hold                   -29.9 ps           -25.3 ps (total -1,225.4)
+   crossing pairs over 80 ps at SS: 64 in both
+
+The three leaf nets held the latest clk_core registers: their twins
+took 16.4 ps off clk_core's latest arrival at SS and 16.5 ps off its
+skew, and the skew at FF is now within 80 ps. The twin pass's own hold
+figure at SS (-28.0 ps) was an estimate on nets that had no parasitics
+yet; extracted, hold at SS did not change and hold at FF improved.

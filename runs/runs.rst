@@ -275,7 +275,9 @@ where the run reached the stage that measures them.
        half as fast as run main11's; parts from run main11 by one cell in
        each shift repair pass
      - the ECO's last repair pass (5_6_eco_shift_fast); its route pass
-       not started in the session (runs/main13.rst)
+       not started (runs/main13.rst); the clock leaf twin stage tried on
+       its routed block (twin1): no clock pin over 60 ps at TT, clk_core
+       latest 398.5 ps and skew 87.6 ps at SS, 47 route violations left
      - -140.5 clk_core routed, extracted; +5.6 after the ECO's setup pass
        on the routed parasitics
      - -13,297.4 routed

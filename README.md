@@ -185,8 +185,18 @@ each needs every bench run to pass and test=workload_x1 does not.
   in both modes: 22 of 25,265 register clock pins are over 60 ps, up to
   110.0 ps, at the far loads of one clk_core leaf net of 30 loads over 37
   x 99 um (clknet_leaf_132_core_clk_regs), a miss listed in
-  `signoff/pending`. The clock leaf twin stage (flow/eco_clock.tcl) is
-  written for it. The record check needs a whole run, audit included, on
+  `signoff/pending`. The clock leaf twin stage (flow/eco_clock.tcl)
+  gives such a net a second leaf buffer for the half of its loads that
+  lies farther from the first. Tried on run main13's routed block, it
+  took the pins over 60 ps at TT from 40 on three leaf nets (worst 160.4
+  ps) to none, and clk_core's latest register from 414.9 to 398.5 ps at
+  SS and its skew from 104.1 to 87.6 ps at SS and from 92.4 to 77.1 ps at
+  FF; but its route pass around kept wires ended with 47 shorts and
+  spacing violations between the rerouted clock nets and kept signal
+  wires, so the final stage does not take it yet (runs/main13.rst,
+  section 3). The next step is to give those signal nets new wires too,
+  or to add the twins ahead of the ECO's route pass, which routes every
+  net afresh. The record check needs a whole run, audit included, on
   one final database, and has not been run. On run main3e, with an
   earlier version, the clocks check failed port_skew at the two divider
   registers, which led to the fourth RTL change after freeze. The
