@@ -187,8 +187,21 @@ proc split_slow_nets {nets} {
 # none of the pin's access points. On run main11's skew-stage block and on
 # its ECO's rerouted block it stopped so on the same scan enable pin, with
 # or without a resized cell. That net then loses its wires too, and the
-# router runs again, up to seven times; each such net is listed in the
-# pass's report and in ${stem}_access_nets.txt.
+# router runs again.
+#
+# It can also end with violations between a rerouted net and kept wires
+# that it does not rip up: the clock leaf twins' route pass on run
+# main13's routed block held 47, nearly all shorts between the rerouted
+# clock nets and kept signal wires, from its fourth iteration to its last
+# (runs/main13.rst, section 3). The nets that the router's final
+# violation report names then lose their wires too, unless they are
+# supply nets or were already routed again, and the router runs again.
+# On that block this gave 19 signal nets new wires, and the same 47
+# violations came back at the same places, so the pass failed there.
+#
+# Either way the router runs at most eight times; each such net is listed
+# in the pass's report and in ${stem}_access_nets.txt, and the pass fails
+# if violations remain that name no net it may route again.
 proc route_changed_nets {changed stem {keep_wires 0}} {
   global min_routing_layer max_routing_layer reports_dir
   set block [ord::get_db_block]
@@ -210,30 +223,49 @@ proc route_changed_nets {changed stem {keep_wires 0}} {
     }
     puts "wires removed from $removed nets"
     detailed_route_pass $stem
+    lassign [route_violations $reports_dir/${stem}_drc.rpt] count nets
+    if {$count} {
+      error "route pass ended with $count violations"
+    }
   } else {
     for {set attempt 1} {1} {incr attempt} {
       set log $reports_dir/${stem}_route_attempt$attempt.log
-      if {![catch {tee -file $log [list detailed_route_pass $stem]} message]} break
-      if {$message ne "DRT-1231" || $attempt == 8} {
-        error "route pass stopped in attempt $attempt: $message"
+      if {[catch {tee -file $log [list detailed_route_pass $stem]} message]} {
+        if {$message ne "DRT-1231" || $attempt == 8} {
+          error "route pass stopped in attempt $attempt: $message"
+        }
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+          error "route pass stopped in attempt $attempt on DRT-1231 without a pin named in $log"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+          error "route pass: no net on $inst_name/$pin_name, named by DRT-1231"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getName] in $changed || [$net getName] in $access_nets} {
+          error "route pass: DRT-1231 on $inst_name/$pin_name, whose net [$net getName] has no kept wires"
+        }
+        puts "route pass attempt $attempt: DRT-1231 on $inst_name/$pin_name, net [$net getName] loses its wires too"
+        set new_nets [list [$net getName]]
+      } else {
+        lassign [route_violations $reports_dir/${stem}_drc.rpt] count nets
+        if {!$count} break
+        set new_nets {}
+        foreach name $nets {
+          set net [$block findNet $name]
+          if {$net eq "NULL" || [$net isSpecial] || $name in $changed || $name in $access_nets} continue
+          lappend new_nets $name
+        }
+        if {![llength $new_nets] || $attempt == 8} {
+          error "route pass ended attempt $attempt with $count violations and no kept net to route again"
+        }
+        puts "route pass attempt $attempt: $count violations left, nets [join $new_nets " "] lose their wires too"
       }
-      set stream [open $log]
-      set text [read $stream]
-      close $stream
-      if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-        error "route pass stopped in attempt $attempt on DRT-1231 without a pin named in $log"
-      }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-        error "route pass: no net on $inst_name/$pin_name, named by DRT-1231"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      if {[$net getName] in $changed || [$net getName] in $access_nets} {
-        error "route pass: DRT-1231 on $inst_name/$pin_name, whose net [$net getName] has no kept wires"
-      }
-      puts "route pass attempt $attempt: DRT-1231 on $inst_name/$pin_name, net [$net getName] loses its wires too"
-      lappend access_nets [$net getName]
-      clear_net_routes [list [$net getName]]
+      lappend access_nets {*}$new_nets
+      clear_net_routes $new_nets
       global_route -congestion_iterations 50 -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
     }
   }
@@ -245,6 +277,30 @@ proc route_changed_nets {changed stem {keep_wires 0}} {
     error "the design has unrouted nets after the route pass"
   }
   return $access_nets
+}
+
+# The detailed router's final violation report: the number of violations
+# and the nets that they name. A missing report is an error.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "the detailed router wrote no violation report $report"
+  }
+  set count 0
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $stream
+  list $count [lsort -unique $nets]
 }
 
 proc clear_net_routes {names} {
@@ -259,7 +315,10 @@ proc clear_net_routes {names} {
   }
 }
 
+# The router writes its final violation report, empty when it ends clean;
+# the last attempt's report is removed first, so that none is read twice.
 proc detailed_route_pass {stem} {
+  file delete -force $::reports_dir/${stem}_drc.rpt
   detailed_route \
     -output_drc           $::reports_dir/${stem}_drc.rpt \
     -drc_report_iter_step 10 \

@@ -62,7 +62,7 @@ if {$resize_pass eq "route"} {
   }
   write_pass [list "Route pass of $stem around kept wires" \
     "  nets changed by the sizing and the slew splits: [llength $changed]" \
-    "  nets given new wires for pin access: [llength $access_nets] [join $access_nets " "]"] $stem
+    "  nets given new wires for pin access or route violations: [llength $access_nets] [join $access_nets " "]"] $stem
   exit
 }
 

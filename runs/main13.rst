@@ -164,3 +164,27 @@ took 16.4 ps off clk_core's latest arrival at SS and 16.5 ps off its
 skew, and the skew at FF is now within 80 ps. The twin pass's own hold
 figure at SS (-28.0 ps) was an estimate on nets that had no parasitics
 yet; extracted, hold at SS did not change and hold at FF improved.
+
+4 Route pass that fails on violations left
+==========================================
+
+The route pass then took two changes (flow/eco_nets.tcl): it reads the
+detailed router's final violation report, and where violations remain
+it gives the nets that they name new wires too, unless they are supply
+nets or were routed again already, and runs the router again; and it
+fails when violations remain that name no such net, where it had
+written its database before. The same route pass on twin1's block, in
+a folder of its own (twin2), ran 89 minutes with a peak of 23.4 GB:
+
+.. code-block:: text
+
+   route pass attempt 1: DRT-1231 on u_intake.u_tracker0.lookahead_chain\[82\]$_DFF_P_/SE, net net32836 loses its wires too
+   route pass attempt 2: 47 violations left, nets _005776_ _005783_ _006351_ _006865_ _008122_ _018051_ _047731_ _048576_ _052222_ _059605_ _059612_ clknet_leaf_283_core_clk_regs g_bank\[12\].u_bank.rd_data\[43\] net22514 net23203 net27352 net29237 net29944 u_aligner.bank_data_next\[386\] lose their wires too
+   Error: eco_resize.tcl, 67 route pass ended attempt 3 with 47 violations and no kept net to route again
+
+The third attempt went 377, 62, 48 and then 47 violations to its last
+iteration, and its report lists the same 47 violations with the same
+boxes as the second's: giving the signal nets new wires does not clear
+them. Their cause was not found in this run. The stage stays out of
+the final stage; adding the twins ahead of the ECO's route pass, which
+routes every net afresh along new global routes, is the next attempt.

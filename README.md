@@ -194,9 +194,10 @@ each needs every bench run to pass and test=workload_x1 does not.
   FF; but its route pass around kept wires ended with 47 shorts and
   spacing violations between the rerouted clock nets and kept signal
   wires, so the final stage does not take it yet (runs/main13.rst,
-  section 3). The next step is to give those signal nets new wires too,
-  or to add the twins ahead of the ECO's route pass, which routes every
-  net afresh. The record check needs a whole run, audit included, on
+  section 3). Giving the signal nets that those violations name new
+  wires brought the same 47 back at the same places (section 4), and the
+  route pass now fails when violations remain. The next attempt is to add
+  the twins ahead of the ECO's route pass, which routes every net afresh. The record check needs a whole run, audit included, on
   one final database, and has not been run. On run main3e, with an
   earlier version, the clocks check failed port_skew at the two divider
   registers, which led to the fourth RTL change after freeze. The
