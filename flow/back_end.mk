@@ -75,13 +75,30 @@ route: $(RESULTS)/5_route.odb
 # ---------------------------------------------------------------- ECO
 # Repair on the routed database, one session per mode and corner, with the
 # timer's setup repair at SS in a session of its own after the threshold
-# swaps, then one session that routes the block again.
+# swaps, then the clock leaf twins, then one session that routes the block
+# again.
 $(eval $(call back_end_stage,5_3_eco_func_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_route.odb $(FUNC_SDC),ECO_PASS=func_slow))
 $(eval $(call back_end_stage,5_3_eco_setup_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_3_eco_func_slow.odb $(FUNC_SDC),ECO_PASS=setup_slow))
 $(eval $(call back_end_stage,5_4_eco_func_fast,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_3_eco_setup_slow.odb $(FUNC_SDC),ECO_PASS=func_fast))
 $(eval $(call back_end_stage,5_5_eco_shift_slow,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_4_eco_func_fast.odb $(SHIFT_SDC),ECO_PASS=shift_slow))
 $(eval $(call back_end_stage,5_6_eco_shift_fast,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_5_eco_shift_slow.odb $(SHIFT_SDC),ECO_PASS=shift_fast))
-$(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),ECO_PASS=route))
+
+# Clock slew: leaf nets with a clock pin near the clocks check's slew limit
+# at TT get a twin of their leaf buffer for their farther half
+# (flow/eco_clock.tcl): a plan session at TT, which extracts the block and
+# writes the SPEF, and a session that adds the twins. The route pass then
+# routes the whole block.
+CLOCK_ENV := CLOCK_INPUT=5_6_eco_shift_fast CLOCK_STEM=5_6_clock_twins
+$(eval $(call stamp,5_6_clock_twins_plan,flow/eco_clock.tcl flow/eco_nets.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(FUNC_SDC),CLOCK_PASS=plan $(CLOCK_ENV)))
+
+$(RESULTS)/5_6_clock_twins_plan.txt: $(STAMPS)/5_6_clock_twins_plan.sha256
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "5_6_clock_twins_plan"
+	@CLOCK_PASS=plan $(CLOCK_ENV) $(TIME) $(BACK_END_OPENROAD) flow/eco_clock.tcl > $(LOGS)/5_6_clock_twins_plan.log 2>&1 || { rm -f $@; tail -30 $(LOGS)/5_6_clock_twins_plan.log; exit 1; }
+	@tail -1 $(LOGS)/5_6_clock_twins_plan.log
+
+$(eval $(call back_end_stage,5_6_clock_twins,flow/eco_clock.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_6_eco_shift_fast.odb $(RESULTS)/5_6_clock_twins_plan.txt $(FUNC_SDC),CLOCK_PASS=apply $(CLOCK_ENV)))
+$(eval $(call back_end_stage,5_eco,flow/eco.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_6_clock_twins.odb $(FUNC_SDC),ECO_PASS=route))
 
 # Threshold swaps on the rerouted block where setup at SS misses again,
 # with hold checked at FF after them; no wire changes.
@@ -155,23 +172,6 @@ skew: $(RESULTS)/5_9_skew.odb
 $(eval $(call resize_round,5_9_skew,5_11_resize,5))
 
 final-eco: $(RESULTS)/5_11_resize.odb
-
-# ---------------------------------------------------------------- clock slew
-# Leaf nets with a clock pin near the clocks check's slew limit at TT get a
-# twin of their leaf buffer for their farther half (flow/eco_clock.tcl):
-# a plan session at TT, which extracts the block and writes the SPEF, a
-# session that adds the twins, and the route pass of the resize round.
-CLOCK_ENV := CLOCK_INPUT=5_11_resize CLOCK_STEM=5_12_clock
-$(eval $(call stamp,5_12_clock_plan,flow/eco_clock.tcl flow/eco_nets.tcl flow/common.tcl flow/corner.tcl $(RESULTS)/5_11_resize.odb $(FUNC_SDC),CLOCK_PASS=plan $(CLOCK_ENV)))
-
-$(RESULTS)/5_12_clock_plan.txt: $(STAMPS)/5_12_clock_plan.sha256
-	@mkdir -p $(LOGS) $(REPORTS)
-	@echo "5_12_clock_plan"
-	@CLOCK_PASS=plan $(CLOCK_ENV) $(TIME) $(BACK_END_OPENROAD) flow/eco_clock.tcl > $(LOGS)/5_12_clock_plan.log 2>&1 || { rm -f $@; tail -30 $(LOGS)/5_12_clock_plan.log; exit 1; }
-	@tail -1 $(LOGS)/5_12_clock_plan.log
-
-$(eval $(call back_end_stage,5_12_clock_fast,flow/eco_clock.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_11_resize.odb $(RESULTS)/5_12_clock_plan.txt $(FUNC_SDC),CLOCK_PASS=apply $(CLOCK_ENV)))
-$(eval $(call back_end_stage,5_12_clock,flow/eco_resize.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_12_clock_fast.odb $(FUNC_SDC),RESIZE_PASS=route RESIZE_INPUT=5_11_resize RESIZE_STEM=5_12_clock))
 
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.

@@ -17,6 +17,13 @@ if {$pass_index < 0} {
 }
 set pass_input  [expr {$pass_index ? [lindex [dict values $pass_order] [expr {$pass_index - 1}]] : "5_route"}]
 set pass_output [dict get $pass_order $eco_pass]
+# Between the repair passes and the route pass, the clock leaf twin stage
+# (flow/eco_clock.tcl) splits the leaf nets whose far clock pins come near
+# the slew limit at TT; the route pass takes its block and routes its nets
+# with all others, so that no new clock wire has to fit around kept ones.
+if {$eco_pass eq "route"} {
+  set pass_input 5_6_clock_twins
+}
 
 # ---------------------------------------------------------------- repair passes
 if {$eco_pass ne "route"} {
@@ -188,9 +195,11 @@ set block [ord::get_db_block]
 set_thread_count 12
 set_propagated_clock [all_clocks]
 
-# Where no repair pass changed a net, the routed wires stand as they are.
+# The nets that the repair passes and the twin stage changed get new global
+# routes; then every wire is removed and the detailed router routes the
+# whole block afresh (route_changed_nets in flow/eco_nets.tcl).
 set changed {}
-foreach pass {5_3_eco_func_slow 5_3_eco_setup_slow 5_4_eco_func_fast 5_5_eco_shift_slow 5_6_eco_shift_fast} {
+foreach pass {5_3_eco_func_slow 5_3_eco_setup_slow 5_4_eco_func_fast 5_5_eco_shift_slow 5_6_eco_shift_fast 5_6_clock_twins} {
   set changed_file [open $results_dir/${pass}_changed_nets.txt]
   lappend changed {*}[read $changed_file]
   close $changed_file

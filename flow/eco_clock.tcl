@@ -11,17 +11,23 @@
 # farther from it, and the twin drives that half. Every register keeps its
 # number of tree levels.
 #
+# The stage stands between the ECO's repair passes and its route pass
+# (flow/eco.tcl), which routes the whole block afresh: on run main13's
+# routed block, twins added after the final route pass left 47 shorts and
+# spacing violations with the kept signal wires around them, and giving
+# those signal nets new wires brought the same 47 back (runs/main13.rst,
+# sections 3 and 4).
+#
 # CLOCK_PASS=plan: extract CLOCK_INPUT, time it at TT in func mode, and
 # list each clock net with a load pin over 90% of the limit, with the load
 # pins that its twin takes; the report also counts the pins over the limit
 # itself. The SPEF is written for the next pass. The session writes no
 # database, since extraction drops the router's patch rectangles from the
-# session's wires. Run on a later database with a stem of its own, the
-# plan shows what is left; the sign-off command's clocks check is the
-# judge.
+# session's wires. The clock nets of the repair passes' block keep their
+# routed wires, so their extracted slews are those of the routed block.
 # CLOCK_PASS=apply: add the twins that the plan lists, legalize them, time
-# setup and hold at SS on the SPEF, and list the changed nets. The
-# route pass of flow/eco_resize.tcl (RESIZE_STEM=CLOCK_STEM) routes them.
+# setup and hold at SS on the SPEF, and write CLOCK_STEM with the list of
+# changed nets, which the ECO's route pass routes.
 
 source flow/eco_nets.tcl
 
@@ -190,10 +196,10 @@ foreach entry $plan {
 legalize_new_cells $old_insts
 
 # New and changed nets carry no or stale parasitics here, so these figures
-# are estimates; the clock report after the route pass is the measure.
+# are estimates; the clock report on the routed block is the measure.
 set changed [changed_nets $before [net_signatures]]
 lappend lines "  twins added: $twins, nets changed: [llength $changed]" [session_slack "after twins"]
-set stream [open $results_dir/${stem}_fast_changed_nets.txt w]
+set stream [open $results_dir/${stem}_changed_nets.txt w]
 puts $stream [join $changed \n]
 close $stream
-write_pass $lines ${stem}_fast
+write_pass $lines $stem

@@ -360,10 +360,9 @@ The make targets are listed below.
 | `make synth-align16` | The same synthesis with ALIGN_POSITIONS = 16, under `align16/`, for its cell count |
 | `make floorplan` | Outline, keep-out, macros, pins, taps, power grid and scan flip-flops (`results/2_6_scan_swap.odb`) |
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
-| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, routing of the changed nets along kept global routes, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, a twin leaf buffer for each clock leaf net whose far clock pins come near the clocks check's slew limit at TT (flow/eco_clock.tcl, `results/5_6_clock_twins.odb`), global routing of the changed nets with the other global routes kept and detailed routing of the whole block afresh, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make eco-resize` | The two cell sizing rounds on the swapped block, each with a route pass of the changed nets (`results/5_10_resize.odb`), kept for the record and not taken by the final stage |
 | `make skew`, `make final-eco` | The skew stage (threshold swaps in the clk_core tree, `results/5_9_skew.odb`), then the final resize round on its block with a route pass around kept wires (`results/5_11_resize.odb`), which the final stage takes |
-| `make build/kimzeyite_ing/results/5_12_clock.odb` | The clock leaf twin stage on the final resize round's block (flow/eco_clock.tcl): a plan at TT, the twins, and a route pass; not yet taken by the final stage |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
