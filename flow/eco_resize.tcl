@@ -16,6 +16,8 @@
 # that come within 5% of their slew limit at FF, legalize, time hold at FF
 # on the same parasitics, and give back their old cell to resized cells on
 # any path that then misses hold.
+# Then each pin that still misses hold at FF gets delay buffers of its
+# own (hold_buffers below).
 # RESIZE_PASS=route: route the nets of moved and new cells again, around
 # the wires of every other net.
 #
@@ -74,6 +76,54 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # Each cell's signal pins with their nets, by cell name.
+# ---------------------------------------------------------------- hold buffers
+# The ECO's route pass routes the whole block afresh, and neither the
+# threshold swaps nor the skew stage add cells, so a hold miss that the
+# new wires make at FF stays to the final database. On run main14 the
+# skew stage's input missed hold at FF in both modes at three scan inputs
+# of clk_half registers (-8.8 ps at worst) and at one bank read address
+# (-0.2 ps), each with more than 690 ps of setup slack at SS. Each pin
+# that misses hold in this session gets a buffer of its own in front of
+# it, at the pin, up to three, until its hold slack reaches the margin.
+# The session sees no SS setup slack, so a pin with less than
+# setup_floor of setup slack at FF (where paths take about half their SS
+# delay) gets none and is listed. New nets carry pin loads only here;
+# the clock report on the routed block is the measure.
+proc hold_buffers {margin setup_floor} {
+  set block   [ord::get_db_block]
+  set cell    [get_lib_cells */BUFx2_ASAP7_75t_L]
+  set added   0
+  set pins    {}
+  set skipped {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  foreach name [lsort -unique $pins] {
+    set pin   [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_floor} {
+      lappend skipped [format "%s (setup %.1f ps at FF)" $name $setup]
+      continue
+    }
+    set before [get_property $pin slack_min]
+    for {set count 0} {$count < 3 && [get_property $pin slack_min] < $margin} {incr count} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        error "hold buffers: $name has no place"
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_eco_$added -net_name hold_eco_net_$added
+      incr added
+    }
+    lappend ::lines [format "  hold buffers at %s: %d, hold %.1f -> %.1f ps" $name $count $before [get_property $pin slack_min]]
+  }
+  foreach line $skipped {
+    lappend ::lines "  hold miss left, too little setup slack for a buffer: $line"
+  }
+  return $added
+}
+
 proc pin_connections {{insts {}}} {
   if {![llength $insts]} {
     set insts [[ord::get_db_block] getInsts]
@@ -209,6 +259,10 @@ if {$resize_pass eq "slow"} {
   lappend lines "  resized cells given back their old cell for hold: $returned"
   if {$returned} {
     check_placement -verbose
+  }
+  lappend lines [session_slack "before hold buffers"]
+  if {[hold_buffers 3.0 600.0]} {
+    legalize_new_cells $old_insts
   }
 
   set changed [changed_nets $before [net_signatures]]

@@ -68,18 +68,29 @@ proc driver_of {net} {
 # multiplexer, leaf first. The root group, trunk and the top of the
 # H-tree serve every register and are left out.
 set root_cells {^(clock_drive|clock_trunk|wire|clkbuf_regs_0|clkbuf_0_core|clkbuf_1_|clkbuf_2_|clkbuf_3_|macro_clock)}
+# A memory macro has no CLK pin: its chains are those of every input on
+# a clock net (run main14's skew stage stopped on a bank's hold miss at
+# its read address before this).
 proc clock_chain {inst} {
   set chain {}
-  set iterm [$inst findITerm CLK]
-  while {[set net [$iterm getNet]] ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {![string match BUF* $master] && ![string match ICG* $master]} break
-    if {[regexp $::root_cells [$cell getName]]} break
-    lappend chain $cell
-    set iterm [expr {[string match ICG* $master] ? [$cell findITerm CLK] : [$cell findITerm A]}]
+  set starts [list [$inst findITerm CLK]]
+  if {[lindex $starts 0] eq "NULL"} {
+    set starts [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set iterm
+    }]
+  }
+  foreach iterm $starts {
+    while {[set net [$iterm getNet]] ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} break
+      if {[regexp $::root_cells [$cell getName]]} break
+      lappend chain $cell
+      set iterm [expr {[string match ICG* $master] ? [$cell findITerm CLK] : [$cell findITerm A]}]
+    }
   }
   return $chain
 }
