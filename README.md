@@ -163,9 +163,12 @@ each needs every bench run to pass and test=workload_x1 does not.
   paths take their SLVT twins, and the timer's setup repair follows in a
   session of its own once fewer than 1,000 endpoints fail; slew and hold
   are repaired in every pass, and a net whose own wire breaks the slew
-  limit is split by place behind new buffers. The route pass routes the
-  changed nets globally again, keeps every other global route, and routes
-  the whole block in detail. Threshold swaps then recover setup at SS on
+  limit is split by place behind new buffers. The clock leaf twin stage
+  (flow/eco_clock.tcl) then gives each leaf net whose far clock pins come
+  within 90% of the clocks check's 60 ps slew limit at TT a twin of its
+  leaf buffer for the farther half of its loads. The route pass routes
+  the changed nets globally again, keeps every other global route, and
+  routes the whole block in detail. Threshold swaps then recover setup at SS on
   the rerouted block without new wires, with hold checked at FF
   (flow/eco_swap.tcl). On run main8: -83.8 ps before the ECO, +2.6 ps
   after its setup pass, -56.9 ps after the route pass and -11.5 ps after
@@ -362,7 +365,7 @@ The make targets are listed below.
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO on the routed database (SLVT swaps on failing setup paths, the timer's setup repair, slew and hold repair per mode and corner where they miss, a twin leaf buffer for each clock leaf net whose far clock pins come near the clocks check's slew limit at TT (flow/eco_clock.tcl, `results/5_6_clock_twins.odb`), global routing of the changed nets with the other global routes kept and detailed routing of the whole block afresh, then threshold swaps at SS with hold checked at FF and no new wires), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make eco-resize` | The two cell sizing rounds on the swapped block, each with a route pass of the changed nets (`results/5_10_resize.odb`), kept for the record and not taken by the final stage |
-| `make skew`, `make final-eco` | The skew stage (threshold swaps in the clk_core tree, `results/5_9_skew.odb`), then the final resize round on its block with a route pass around kept wires (`results/5_11_resize.odb`), which the final stage takes |
+| `make skew`, `make final-eco` | The skew stage (threshold swaps in the clk_core tree, `results/5_9_skew.odb`), then the final resize round on its block (sizing for setup at SS, slew splits and hold buffers at FF) with a route pass around kept wires (`results/5_11_resize.odb`), which the final stage takes |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
