@@ -195,9 +195,14 @@ proc split_slow_nets {nets} {
 # clock nets and kept signal wires, from its fourth iteration to its last
 # (runs/main13.rst, section 3). The nets that the router's final
 # violation report names then lose their wires too, unless they are
-# supply nets or were already routed again, and the router runs again.
-# On that block this gave 19 signal nets new wires, and the same 47
-# violations came back at the same places, so the pass failed there.
+# supply nets or were already given new wires once in this way, and the
+# router runs again. The changed nets that it names lose theirs as
+# well: a wire routed in an earlier attempt is a kept wire to the next
+# one. Where only the kept nets lost their wires (19 signal nets on
+# that block), the same 47 violations came back at the same places and
+# the pass failed. On run main14's final resize round the 132
+# violations left after the second attempt named the round's own slew
+# split nets most often (runs/main14.rst, section 6).
 #
 # Either way the router runs at most eight times; each such net is listed
 # in the pass's report and in ${stem}_access_nets.txt, and the pass fails
@@ -256,7 +261,7 @@ proc route_changed_nets {changed stem {keep_wires 0}} {
         set new_nets {}
         foreach name $nets {
           set net [$block findNet $name]
-          if {$net eq "NULL" || [$net isSpecial] || $name in $changed || $name in $access_nets} continue
+          if {$net eq "NULL" || [$net isSpecial] || $name in $access_nets} continue
           lappend new_nets $name
         }
         if {![llength $new_nets] || $attempt == 8} {

@@ -285,3 +285,18 @@ where the run reached the stage that measures them.
      - none at global route
      - 0 violations in detailed routing (nine iterations)
      - 137,735 at synthesis, 143,546 placed, 48,115
+   * - main14
+     - run main13's build folder, with the clock leaf twins ahead of
+       the ECO's route pass, the skew stage's macro fix and hold buffers
+       at FF in the final resize round
+     - the final resize round's route pass, running again after its
+       second attempt stuck at 132 violations (runs/main14.rst)
+     - -75.4 after the ECO's route pass, -9.9 after the swaps, -0.1
+       after the skew stage, +2.4 after the final sizing before its
+       route pass
+     - -198.1 after the ECO's route pass
+     - +1.3 at SS; -8.8 at FF at four pins until the final round's hold
+       buffers (+0.5, estimated)
+     - none in the ECO's route pass
+     - 0 violations after the ECO's route pass (six iterations)
+     - 182,695 after the ECO's route pass, 48,115

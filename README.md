@@ -199,8 +199,12 @@ each needs every bench run to pass and test=workload_x1 does not.
   wires, so the final stage does not take it yet (runs/main13.rst,
   section 3). Giving the signal nets that those violations name new
   wires brought the same 47 back at the same places (section 4), and the
-  route pass now fails when violations remain. The next attempt is to add
-  the twins ahead of the ECO's route pass, which routes every net afresh. The record check needs a whole run, audit included, on
+  route pass now fails when violations remain. The stage now stands
+  ahead of the ECO's route pass, which routes every net afresh: on run
+  main14 the plan named the same three leaf nets, and the route pass
+  with their twins ended with 0 violations in six iterations
+  (runs/main14.rst, sections 2 and 3); no final database with the twins
+  has been judged by the clocks check yet. The record check needs a whole run, audit included, on
   one final database, and has not been run. On run main3e, with an
   earlier version, the clocks check failed port_skew at the two divider
   registers, which led to the fourth RTL change after freeze. The
