@@ -202,7 +202,9 @@ proc split_slow_nets {nets} {
 # that block), the same 47 violations came back at the same places and
 # the pass failed. On run main14's final resize round the 132
 # violations left after the second attempt named the round's own slew
-# split nets most often (runs/main14.rst, section 6).
+# split nets most often; a third attempt that gave all 94 named nets new
+# wires, changed nets too, ended with the same 132, so their cause lies
+# elsewhere and is not yet found (runs/main14.rst, section 6).
 #
 # Either way the router runs at most eight times; each such net is listed
 # in the pass's report and in ${stem}_access_nets.txt, and the pass fails

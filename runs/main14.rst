@@ -156,11 +156,20 @@ not move them, which would also explain why run main13's 47 violations
 came back at the same places; this was reasoned from the reports, not
 shown by a run.
 
-The route pass now gives every net that the report names new wires
-once, changed nets too (in the commit that adds this section). The pass ran again
-from the round's FF pass with ``make -o
-build/kimzeyite_ing/results/5_11_resize_fast.odb
-build/kimzeyite_ing/results/6_final.odb``, since the change to
+The route pass then gave every net that the report names new wires
+once, changed nets too (commit 7efca2d), and ran again from the round's
+FF pass with ``make -o build/kimzeyite_ing/results/5_11_resize_fast.odb
+build/kimzeyite_ing/results/6_final.odb`` (the change to
 flow/eco_nets.tcl makes make rerun the ECO from its first pass, whose
-results the change does not touch (the repair passes do not route, and
-the ECO's route pass removes every wire).
+results it does not touch). Its first two attempts repeated the first
+run's to the violation (DRT-1231 at the same pin, then 400, 135, 133
+and 132). The third gave all 94 nets that the report named new wires:
+1,378 violations in its first iteration, then 132 again to its last,
+and the pass failed after 1 h 47 min. So the kept wires of changed
+nets were not the cause either; the cause is not yet found. What the
+reports show is that the violations lie around the round's new cells
+and nets (the slew splits and hold buffers of section 5) and that 12
+name a supply net, which suggests that a new cell's pins or its
+legalized place conflict with the rails or with pin access; this was
+not checked. No final database of run main14 was written, so the
+clock report and sign-off were not run on it.

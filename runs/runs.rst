@@ -289,8 +289,9 @@ where the run reached the stage that measures them.
      - run main13's build folder, with the clock leaf twins ahead of
        the ECO's route pass, the skew stage's macro fix and hold buffers
        at FF in the final resize round
-     - the final resize round's route pass, running again after its
-       second attempt stuck at 132 violations (runs/main14.rst)
+     - the final resize round's route pass, which failed with 132
+       violations, also once every net that they named had new wires;
+       no final database (runs/main14.rst)
      - -75.4 after the ECO's route pass, -9.9 after the swaps, -0.1
        after the skew stage, +2.4 after the final sizing before its
        route pass

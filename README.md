@@ -204,7 +204,11 @@ each needs every bench run to pass and test=workload_x1 does not.
   main14 the plan named the same three leaf nets, and the route pass
   with their twins ended with 0 violations in six iterations
   (runs/main14.rst, sections 2 and 3); no final database with the twins
-  has been judged by the clocks check yet. The record check needs a whole run, audit included, on
+  has been judged by the clocks check yet, because run main14's final
+  resize round (three sizings, three slew splits and six hold buffers
+  at FF) failed in its route pass around kept wires with 132
+  violations, also after every net that they named had new wires; the
+  cause is not yet found (runs/main14.rst, section 6). The record check needs a whole run, audit included, on
   one final database, and has not been run. On run main3e, with an
   earlier version, the clocks check failed port_skew at the two divider
   registers, which led to the fourth RTL change after freeze. The
