@@ -251,6 +251,22 @@ if {$skew_pass eq "slow"} {
   lappend lines [format "  clk_core at SS  min %6.1f  mean %6.1f  max %6.1f ps, floor %6.1f" $slow_min $slow_mean $slow_max $slow_floor]
   lappend lines [format "  clk_core at FF  min %6.1f  mean %6.1f  max %6.1f ps, floor %6.1f" $fast_min $fast_mean $fast_max $fast_floor]
 
+  # A floor raises the registers under it only where few stand there. A
+  # step takes about 4 s on a block of 180,000 cells, so a floor with
+  # thousands of registers under it (a tree whose latest branch was delayed
+  # on purpose, such as the gearbox slot clocks) is the tree stage's to
+  # mend: the pass then serves setup alone at that corner, and the clock
+  # report gives the skew.
+  set floor_limit 500
+  foreach side {slow fast} values [list [dict values $start] $fast_values] {
+    set floor [set ${side}_floor]
+    set under [llength [lmap value $values {if {$value >= $floor} continue; set value}]]
+    if {$under > $floor_limit} {
+      lappend lines "  [dict get {slow SS fast FF} $side] floor not applied: $under registers under it, more than $floor_limit"
+      set ${side}_floor -1e9
+    }
+  }
+
   # The FF delay added below each register so far, at the low and high
   # share of the SS delay.
   array set fast_added {}

@@ -160,5 +160,9 @@ if {$swap_pass eq "slow"} {
   lappend lines "  cells raised a threshold voltage for hold: [llength $raised] [join $raised " "]"
 }
 
+# The timer keeps worst and total slack incrementally, and after master
+# swaps its worst setup slack can go stale (run main15's record, section
+# 5), so arrivals are computed afresh for the last line.
+sta::arrivals_invalid
 lappend lines [session_slack after]
 write_pass $lines $output
