@@ -17,7 +17,8 @@
 # on the same parasitics, and give back their old cell to resized cells on
 # any path that then misses hold.
 # Then each pin that still misses hold at FF gets delay buffers of its
-# own (hold_buffers below).
+# own (hold_buffers below), and so does each pin that the slow pass found
+# missing hold at SS (ss_hold_buffers below).
 # RESIZE_PASS=route: route the nets of moved and new cells again globally.
 # With RESIZE_KEEP_WIRES=1 the detailed router works around the wires of
 # every other net; with 0 it removes every wire and routes the whole block
@@ -39,6 +40,7 @@ set stem         $::env(RESIZE_STEM)
 set spef         $results_dir/$input.spef
 set resized_file $results_dir/${stem}_resized_cells.txt
 set changed_file $results_dir/${stem}_fast_changed_nets.txt
+set ss_hold_file $results_dir/${stem}_slow_hold_pins.txt
 
 # ---------------------------------------------------------------- extraction
 if {$resize_pass eq "extract"} {
@@ -123,10 +125,59 @@ proc hold_buffers {margin setup_floor} {
         -buffer_name hold_eco_$added -net_name hold_eco_net_$added
       incr added
     }
+    dict set ::buffered_pins $name $count
     lappend ::lines [format "  hold buffers at %s: %d, hold %.1f -> %.1f ps" $name $count $before [get_property $pin slack_min]]
   }
   foreach line $skipped {
     lappend ::lines "  hold miss left, too little setup slack for a buffer: $line"
+  }
+  return $added
+}
+
+# The fast pass sees no SS slack, and the slow pass lists the pins that
+# miss hold at SS after its sizing, with their hold and setup slack there;
+# a scan hop between two registers of one clock, with no cell between them
+# to slow, can miss at SS alone where the capture clock comes late. Each
+# listed pin gets buffers of its own at the pin, one for
+# each per_buffer ps (a BUFx2 LVT gives 10 to 12 ps at SS with a light
+# load) short of the margin, up to three, if it has at least ss_floor ps of
+# setup slack at SS and setup_floor at FF; the route pass then gives every
+# net new wires, so the figure after it is the measure.
+proc ss_hold_buffers {file margin per_buffer ss_floor setup_floor} {
+  set cell  [get_lib_cells */BUFx2_ASAP7_75t_L]
+  set added 0
+  set stream [open $file]
+  set rows [split [string trim [read $stream]] \n]
+  close $stream
+  foreach row $rows {
+    if {$row eq ""} continue
+    lassign $row name hold setup
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      error "SS hold list names $name, which is not a pin of this block"
+    }
+    set setup_ff [get_property $pin slack_max]
+    if {($setup ne "INF" && $setup < $ss_floor) || ($setup_ff ne "INF" && $setup_ff < $setup_floor)} {
+      lappend ::lines [format "  hold miss at SS left, too little setup slack for a buffer: %s (hold %.1f ps, setup %s ps at SS, %s ps at FF)" \
+        $name $hold $setup $setup_ff]
+      continue
+    }
+    # Buffers that the pin took for FF count against its need.
+    set count [expr {min(3, int(ceil(($margin - $hold) / $per_buffer)))}]
+    if {[dict exists $::buffered_pins $name]} {
+      set count [expr {max(0, $count - [dict get $::buffered_pins $name])}]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "SS hold buffers: $name has no place"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_ss_eco_$added -net_name hold_ss_eco_net_$added
+      incr added
+    }
+    lappend ::lines [format "  hold buffers for SS at %s: %d, hold at SS %.1f ps before them" $name $count $hold]
   }
   return $added
 }
@@ -195,6 +246,23 @@ if {$resize_pass eq "slow"} {
   lappend lines "  cells resized or with swapped pins: [llength $resized], not legalized"
   set stream [open $resized_file w]
   puts $stream [join $resized \n]
+  close $stream
+
+  # Pins that miss hold at SS by the fast pass's margin, for its buffers.
+  # The names come first: a slack query can time the block again and free
+  # the path ends.
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 3.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  set ss_pins {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    lappend ss_pins [list $name [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  lappend lines "  pins within 3 ps of a hold miss at SS, listed for the fast pass: [llength $ss_pins]"
+  set stream [open $ss_hold_file w]
+  puts $stream [join $ss_pins \n]
   close $stream
 } else {
   # ---------------------------------------------------------------- resized cells
@@ -268,7 +336,10 @@ if {$resize_pass eq "slow"} {
     check_placement -verbose
   }
   lappend lines [session_slack "before hold buffers"]
-  if {[hold_buffers 3.0 600.0]} {
+  set ::buffered_pins [dict create]
+  set added [hold_buffers 3.0 600.0]
+  incr added [ss_hold_buffers $ss_hold_file 3.0 10.0 100.0 600.0]
+  if {$added} {
     legalize_new_cells $old_insts
   }
 
