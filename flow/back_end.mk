@@ -180,11 +180,18 @@ $(eval $(call resize_round,5_9_skew,5_11_resize,5,0))
 $(eval $(call back_end_stage,5_12_swap_slow,flow/eco_swap.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_11_resize.odb $(FUNC_SDC),SWAP_PASS=slow SWAP_ROUND=final))
 $(eval $(call back_end_stage,5_12_swap,flow/eco_swap.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_11_resize.odb $(RESULTS)/5_12_swap_slow.odb $(FUNC_SDC),SWAP_PASS=fast SWAP_ROUND=final))
 
-final-eco: $(RESULTS)/5_12_swap.odb
+# Threshold raises for the last hold misses at FF, kept where setup at SS
+# stands; the SPEF that the swaps' SS pass wrote serves all three passes.
+HOLD_INPUTS      := flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_12_swap.odb $(RESULTS)/5_12_swap_slow.odb $(FUNC_SDC)
+$(eval $(call back_end_stage,5_13_hold_list,flow/eco_hold.tcl,$(HOLD_INPUTS),HOLD_PASS=list))
+$(eval $(call back_end_stage,5_13_hold_slow,flow/eco_hold.tcl,$(HOLD_INPUTS) $(RESULTS)/5_13_hold_list.odb,HOLD_PASS=slow))
+$(eval $(call back_end_stage,5_13_hold,flow/eco_hold.tcl,$(HOLD_INPUTS) $(RESULTS)/5_13_hold_slow.odb,HOLD_PASS=fast))
+
+final-eco: $(RESULTS)/5_13_hold.odb
 
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_12_swap.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_13_hold.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_design $results_dir/5_12_swap.odb
+load_design $results_dir/5_13_hold.odb
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- fill
