@@ -737,9 +737,11 @@ The trees are built by the stages listed below.
      - Tree buffers and clock gates on the clk_core side take their LVT or RVT
        twin, which keeps footprint and wires. The divided branches and the
        root group stay SLVT.
-     - Later clocks for the earliest clk_core registers and for the capture
-       registers of near-failing setup paths. A swap that breaks hold in
-       func mode at FF or in shift mode at FF or SS is given back.
+     - Later clocks for the capture registers of near-failing setup paths,
+       and for the clk_core registers more than 76 ps under the latest where
+       at most 500 lie there at that corner; a wider spread is left as the
+       tree stage made it. A swap that breaks hold in func mode at FF or in
+       shift mode at FF or SS is given back.
 
 The register clock gates are SLVT ICGx4, since each drives 128 to 512
 flip-flops. The divided clocks carry the divider's clock-to-output delay, so

@@ -234,19 +234,167 @@ Run main14's route pass left -75.4 ps at SS, and its swaps -9.9 ps. The
 new hold step of the fast pass raised 36 cells, 34 of them hold buffers,
 which took the total hold miss at FF from -147.7 to -92.8 ps but left
 the worst at -22.2 ps. The pass's own setup figure after that step
-(-315.5 ps at one endpoint) is wrong: a new session on the pass's
-database with the same parasitics reads +194.3 ps of setup at FF and the
-same hold figures. Its cause, in the session's timing after the threshold
-swaps, was not found, so the figure of that line cannot be trusted. Hold
-at SS misses by 6.7 ps at one endpoint, which no later stage checks in
-func mode at SS.
+(-315.5 ps at one endpoint) was a stale worst slack of the session's
+timer. A probe session that repeated the pass reported every path group's
+worst setup path at +194.3 ps or more, and its worst slack read +194.3
+ps after ``sta::arrivals_invalid``, as does a new session on the pass's
+database; a session that read the worst slack after each single swap
+never went negative. The pass now computes arrivals afresh before its last
+line (commit e4b4426), and its rerun on the same input reads +194.3 ps
+after the hold step, with the same swaps.
 
-6 Not run yet
-=============
+Hold at SS misses by 6.7 ps at one endpoint: the scan input of
+u_reader.u_gearbox.g_subport[3].data_q[292], fed straight from the
+register xb_segv[12] of the same clock (clk_half), with no cell between
+them, whose capture clock arrives 99 ps after the launch clock (32 ps of
+it common). No stage after the ECO's route pass checked hold at SS; the
+final resize round now lists the pins that miss hold at SS and gives them
+buffers of their own before its route pass (section 7).
 
-The skew stage was running when this record was written. No later stage
-has ended in this record: the final resize round with its route pass of
-the whole block, the threshold swaps after it and the final stage have
-not run on this RTL, and neither have the clock report or the sign-off
-command. The changes of commit 3e855a1 and cada827 to the final round's
-route pass and the swaps after it have not yet run on any block.
+6 Skew stage
+============
+
+The first attempt at the skew stage's SS pass ran for 78 minutes without
+an end and was stopped. A probe session, a copy of the pass that printed
+its progress, showed why: the block's clk_core registers at SS lay from
+327.8 to 449.7 ps (mean 379.1), the latest being the gearbox slot
+registers that the tree stage delays on purpose, so the floor of 76 ps
+under the latest put 14,046 of 22,638 registers in need, and each swap
+step took about 4.4 s. The pass now leaves out a floor with more than 500
+registers under it and then serves setup alone at that corner (commit
+e4b4426):
+
+.. code-block:: text
+
+   Clock skew swaps on 5_8_swap_fast at SS, func mode, extracted parasitics of 5_8_swap_fast
+     before         setup worst     -2.5 ps  total      -11.4 ps  hold worst     -6.7 ps  total       -6.7 ps
+     clk_core at SS  min  327.8  mean  379.1  max  449.7 ps, floor  373.7
+     clk_core at FF  min  222.1  mean  254.7  max  296.3 ps, floor  220.3
+     SS floor not applied: 14046 registers under it, more than 500
+     round 0: registers in need 28, swaps so far 0
+     round 1: registers in need 0, swaps so far 12
+     swaps 12, registers still in need 0
+     after          setup worst      5.1 ps  total        0.0 ps  hold worst     -6.7 ps  total       -6.7 ps
+   FF, shift at FF, shift at SS: 10 swaps applied, none given back for hold
+
+The 12 steps are 10 cells, two of them taking two steps. The SS pass took
+4 minutes. The spread of clk_core at SS, 121.9 ps, stays over the 80 ps
+target, and the FF spread is 74.2 ps.
+
+7 Final resize round
+====================
+
+The first attempt at the round's SS pass stopped with a segmentation
+fault in the timer (sta::Path::vertex) while it listed the pins that miss
+hold at SS: it queried each pin's slack while it walked the path ends,
+and a query can time the block again and free them. The list now takes
+the names first (commit 4270e90). Its edit reran the stages from the
+swapped block's SPEF on, whose file carries its date, so the skew stage
+ran again, with the same 12 swaps. The round's passes read:
+
+.. code-block:: text
+
+   Cell sizing on 5_9_skew at slow, func mode, extracted parasitics of 5_9_skew
+     before         setup worst      5.1 ps  total        0.0 ps  hold worst     -6.7 ps  total       -6.7 ps
+     cells resized or with swapped pins: 0, not legalized
+     pins within 3 ps of a hold miss at SS, listed for the fast pass: 2
+   Cell sizing on 5_9_skew at fast, func mode, extracted parasitics of 5_9_skew
+     before         setup worst    194.3 ps  total        0.0 ps  hold worst    -22.2 ps  total      -91.6 ps
+     nets split for slew within 5% of the limit 2: net31653 net31718
+     hold buffers at 15 pins, 22 buffers, worst u_reader.u_gearbox.g_subport[3].data_q[292]/SI: 3, hold -22.2 -> 8.0 ps
+     hold miss at SS left, too little setup slack for a buffer: u_reader.u_gearbox.g_stream[2].g_beat[0].g_lane[2].slot_q[106]/SI
+       (hold 2.4 ps at SS, setup 281.4 ps at SS, 329.2 ps at FF)
+     hold buffers for SS at u_reader.u_gearbox.g_subport[3].data_q[292]/SI: 0 (its three for FF count), hold at SS -6.7 ps before them
+     nets changed: 51
+     after          setup worst    194.3 ps  total        0.0 ps  hold worst      0.5 ps  total        0.0 ps
+
+Of the 15 pins that took hold buffers at FF, 14 are scan inputs; four
+are gearbox subport registers of subport 3, fed from clk_half registers
+of the same clock. The FF figures after the buffers are estimates on new
+nets that carry pin loads only.
+
+The round's route pass (5_11_resize, twelve threads) routed the whole
+block afresh along the changed nets' new global routes: 51,292, 7,162,
+5,676, 224, 6, 1, 1 and 0 violations in eight iterations, 1,567,354 um of
+wire and 1,927,371 vias, in 38 minutes with a peak of 23.1 GB.
+
+8 Threshold swaps, hold raises and the final database
+=====================================================
+
+.. code-block:: text
+
+   Threshold swaps on 5_11_resize at slow, func mode, extracted parasitics
+     before         setup worst     -0.3 ps  total       -0.3 ps  hold worst      1.3 ps  total        0.0 ps
+     SLVT swaps 19 in 1 rounds, SLVT share 10.6% of 179288 cells
+     after          setup worst      2.4 ps  total        0.0 ps  hold worst      1.3 ps  total        0.0 ps
+   Threshold swaps on 5_11_resize at fast, func mode, extracted parasitics
+     before         setup worst    192.6 ps  total        0.0 ps  hold worst     -2.7 ps  total       -6.2 ps
+     swapped cells given back to LVT for hold: 0
+     cells raised a threshold voltage for hold: 2 hold47455 hold59303
+     after          setup worst    192.6 ps  total        0.0 ps  hold worst     -1.3 ps  total       -2.0 ps
+
+Hold at FF still missed at two endpoints: row_rank_q[1][13] of read
+stream 3 (-1.3 ps), on a path of five cells with 491.8 ps of setup slack
+at FF, under the swaps' 600 ps floor, and the scan input of
+u_aligner.compact_addr[16] (-0.7 ps), whose only cell from
+compact_addr[13] is a hold buffer already RVT. The hold raise stage
+(flow/eco_hold.tcl, commit 499c2c4) raises every cell of the paths
+within 1 ps of a miss at FF, launch registers included, and keeps a
+raise where the cell's outputs keep 20 ps of setup at SS:
+
+.. code-block:: text
+
+   Hold raises on 5_12_swap, func mode, list pass: 3 endpoints within 1.0 ps at FF, 11 cells listed
+   slow pass: 11 kept, the least setup at SS 53.9 ps (pair_hot_q[2][24] of stream 3); setup worst 2.4 ps, hold worst 1.3 ps
+   fast pass: hold worst at FF -1.3 -> +1.6 ps, setup worst 192.6 ps
+
+The final stage wrote the database, DEF, netlist and GDS
+(runs/main15_routed.png). The final netlist has 180,586 cells, 10.5% of
+them SLVT (scripts/slvt_share.py), and utilization is 48.8% at synthesis
+and 60.9% final (scripts/utilization.tcl).
+
+9 Clock report
+==============
+
+``make clock-report`` on the final database, extracted, func mode:
+
+.. code-block:: text
+
+   corner  clock     registers    min     mean     max    skew   limit
+   SS      clk_core      22638   328.4   379.2   451.1   122.7    350
+   SS      clk_half       2563   368.7   410.8   448.0    79.3    420
+   SS      clk_qtr          84   364.7   366.9   368.7     4.1    420
+   FF      clk_core      22638   222.3   254.7   297.9    75.6    350
+   FF      clk_half       2563   242.6   274.2   319.5    76.9    420
+   FF      clk_qtr          84   214.1   216.3   218.3     4.1    420
+
+   Crossing pairs (capture minus launch, ps)   SS least  greatest   FF least  greatest
+   clk_half to clk_core   8281                  -115.6       5.3      -91.8      22.9
+   clk_core to clk_half  12695                   -43.3      94.4      -30.3      73.4
+   clk_core to clk_qtr    6724                    -3.0      34.0      -48.5     -12.1
+   clk_qtr to clk_core     608                   -31.2       2.9       14.4      48.5
+
+   Port registers against their clock's mean, worst: clk_core -45.5 ps at SS, -25.8 ps at FF (limit 50)
+   Slack: SS setup +2.4, hold +1.3 ps; FF setup +192.6, hold +1.6 ps
+
+   SS: FAIL clk_core insertion 451.1 ps above 350 ps
+       FAIL clk_core skew 122.7 ps above 80 ps
+       FAIL clk_half insertion 448.0 ps above 420 ps
+       FAIL 3249 crossing register pairs with more than 80 ps of skew
+   FF: FAIL 218 crossing register pairs with more than 80 ps of skew
+
+The clk_core spread at SS comes from the gearbox slot clock trunks of the
+tree stage (section 3): the slot registers are clk_core's latest. Run
+main11, without them, had 404.6 ps of insertion and 78.9 ps of skew at SS
+and every crossing pair within 80 ps.
+
+The clock leaf twin stage's plan pass, run on the final database
+(CLOCK_PASS=plan CLOCK_INPUT=6_final), measured clock pin slew at TT: 14
+register clock pins over 54 ps and one over 60 ps, 80.1 ps, on
+clknet_leaf_19_half_clk_regs_twin (15 loads), a twin net that the stage
+itself made before the final round's route pass.
+
+10 Sign-off
+===========
+
+SIGNOFF_PARTS

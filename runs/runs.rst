@@ -313,19 +313,21 @@ where the run reached the stage that measures them.
      - not run
      - 144,955 at synthesis, 150,194 placed, 48,115
    * - main15
-     - RTL with the release history (commit 926eab4), flow of commit
-       f1d8d0d
-     - the threshold swaps after the ECO's route pass (runs/main15.rst)
+     - RTL with the release history (commit 926eab4), flow of commits
+       f1d8d0d to 499c2c4
+     - final database and GDS (runs/main15.rst)
      - -26.0 / +236.7 / +217.7 placed, ideal clocks; -44.8 after the tree
        repair; -100.2 at global route; -83.2 clk_core routed, extracted;
        +5.1 after the ECO's setup pass; -2.5 after its route pass and
-       the swaps
+       the swaps; +5.1 after the skew stage; +2.4 final
      - -11,034.2 placed; -79,022.2 at global route; -49,703.6 routed;
-       -11.4 after the swaps
+       -11.4 after the swaps; 0.0 final
      - +8.6 at FF in shift mode after the tree repair, placement
        parasitics; +1.2 at SS routed, extracted; -6.7 at SS and -22.2
-       at FF after the ECO's route pass and the swaps
+       at FF after the ECO's route pass and the swaps; +1.3 at SS and
+       +1.6 at FF final, func mode
      - none, no extra iteration (75,148 before the slot clock trunks)
-     - 0 violations in detailed routing (eight iterations) and in the
-       ECO's route pass (nine)
-     - 138,714 at synthesis, 144,006 placed, 175,463 routed, 48,115
+     - 0 violations in detailed routing (eight iterations), in the
+       ECO's route pass (nine) and in the final round's (eight)
+     - 138,714 at synthesis, 144,006 placed, 175,463 routed, 180,586
+       final, 48,115

@@ -12,29 +12,23 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Final layout of run main11: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main11_routed.png)
+![Final layout of run main15: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main15_routed.png)
 
 ## Status
 
-**The design is not signed off, and the present RTL has no final database
-yet.** The present RTL acts on the flit headers and tag checks of the
-receive slots from the first clk_core cycle after rst_core_n rises, and
-run main15 takes it and the present flow from synthesis towards the final
-database (runs/main15.rst). Run main15 routed the block without global
-routing overflow and with no detailed routing violation, and the ECO's
-first passes took clk_core setup at SS on the extracted routed block
-from -83.2 to +5.1 ps. After the ECO's route pass, which ended with no
-violation, and the threshold swaps, setup at SS misses by 2.5 ps and hold
-by 6.7 ps at SS and 22.2 ps at FF. The skew stage, the final resize round
-and the stages after it have not ended in a recorded run, so the present
-RTL has no final database and no sign-off figure.
-
-The last final database that the sign-off command judged is run main11's
-(runs/main11.rst), of the RTL of commit 691d52e, which lost the receive
-slots of the first three clk_core cycles after rst_core_n rose, and of the
-flow of commit 9ed36bc, which had no clock leaf twin stage and no final
-resize round. Its figures are given below for the layout targets, marked
-with the run, and none of them stands for the present RTL.
+**The design is not signed off.** Run main15 (runs/main15.rst) takes the
+present RTL (commit 926eab4) and the flow of commit 499c2c4 from synthesis
+to a final database and GDS with no detailed routing violation. On its
+extracted parasitics the flow's own timing meets setup at SS (+2.4 ps) and
+hold at SS (+1.3 ps) and FF (+1.6 ps) in func mode. The clock report fails
+four clock targets, all from the spread of clk_core at SS: the gearbox slot
+registers, which the tree stage delays to the clk_half subport registers
+that capture them, are clk_core's latest (insertion 451.1 ps, skew 122.7
+ps at SS), clk_half's insertion is 448.0 ps at SS, and 3,249 crossing
+register pairs at SS and 218 at FF exceed 80 ps of skew. The sign-off
+command ran on the final database in parts; the figures below name the
+part that gave them, and the constraint audit had not ended when this was
+written.
 
 ## Targets and results
 
@@ -55,27 +49,27 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Receive throughput, x1, subports chosen by destination | at least 128 bytes per cycle | **105.107 to 108.763 (open, 106.437 at the bench's seed)** | test=workload_x1; runs/throughput.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | -26.0 ps at 1,078 endpoints on run main15 | main15, placed report |
-| clk_core setup at SS, routed, extracted | met | **-0.8 ps at 1 endpoint on run main11 (open)** | main11, clock report |
+| clk_core setup at SS, routed, extracted | met | +2.4 ps on run main15's final database | main15, clock report |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +236.7 ps and +217.7 ps on run main15 | main15, placed report |
-| Hold, func mode, routed, extracted | met | +8.7 ps at SS, +0.6 ps at FF on run main11 | main11, clock report |
-| Cells | about 50,000 | **138,714 at synthesis on run main15 (open)**; 182,017 in run main11's final netlist | main15, synthesis report; main11, scripts/slvt_share.py |
+| Hold, func mode, routed, extracted | met | +1.3 ps at SS, +1.6 ps at FF on run main15 | main15, clock report |
+| Cells | about 50,000 | **138,714 at synthesis, 180,586 in the final netlist on run main15 (open)** | main15, synthesis report and scripts/slvt_share.py |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 10.1% final on run main11 | main11, scripts/slvt_share.py |
-| Starting utilization | 48% | 48.6% on run main11 (61.1% final); 54.7% placed on run main15 | main11, scripts/utilization.tcl; main15, placed report |
+| SLVT share | at most 25% of cells | 10.5% final on run main15 | main15, scripts/slvt_share.py |
+| Starting utilization | 48% | 48.8% on run main15 (60.9% final) | main15, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
 | Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met on run main8 | main8, floorplan check |
 | Global routing overflow | none | none on run main15, without extra iterations | main15 |
-| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr on run main11 | main11, scan stitch report |
+| Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr on run main15 | main15, scan stitch report |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases on the present RTL | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles on the present RTL | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **404.6 ps clk_core (open)**, 401.4 ps clk_half, 357.7 ps clk_qtr on run main11 | main11, clock report |
-| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 290.8, 288.1 and 222.5 ps on run main11 | main11, clock report |
-| Skew within a domain, SS and FF | at most 80 ps | clk_core 78.9 ps at SS and 73.4 ps at FF, clk_half 45.1 ps, clk_qtr 14.4 ps at most on run main11 | main11, clock report |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | 71.4 ps at SS and 70.8 ps at FF at most, over 28,308 pairs, on run main11 | main11, clock report |
-| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 29.7 ps at SS, 28.3 ps at FF, against 50 ps on clk_core, on run main11 | main11, clock report |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **451.1 ps clk_core (open), 448.0 ps clk_half (open)**, 368.7 ps clk_qtr on run main15 | main15, clock report |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 297.9, 319.5 and 218.3 ps on run main15 | main15, clock report |
+| Skew within a domain, SS and FF | at most 80 ps | **clk_core 122.7 ps at SS (open)** and 75.6 ps at FF, clk_half 79.3 ps at SS and 76.9 ps at FF, clk_qtr 4.1 ps on run main15 | main15, clock report |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | **3,249 pairs over 80 ps at SS, worst -115.6 ps (clk_half to clk_core), and 218 at FF, worst -91.8 ps, of 28,308 pairs, on run main15 (open)** | main15, clock report |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 45.5 ps at SS, 25.8 ps at FF, against 50 ps on clk_core, on run main15 | main15, clock report |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **setup -0.8 ps in func mode at SS, 1 of 52,216 endpoints, on run main11 (open)**; hold met in both modes at SS, TT and FF | main11, sign-off run in parts |
 | Slew and capacitance | Liberty's and the SDC's limits | **slew over 0.32 ns at FF in both modes on 5 pins of one scan enable net, worst 0.3226 ns, on run main11 (open)**; capacitance met | main11, sign-off run |
-| Clock pin slew at TT | 60 ps (clocks check) | **22 of 25,265 register clock pins over 60 ps, worst 110.0 ps, on run main11 (open)** | main11, constraint audit |
+| Clock pin slew at TT | 60 ps (clocks check) | **1 register clock pin over 60 ps, 80.1 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)**; the constraint audit, which judges it, had not ended | main15, flow/eco_clock.tcl plan pass on the final database |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main11 | main11, sign-off run |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main11 | main11, sign-off run |
 | Static IR drop | at most 3% of the supply | VDD 2.66%, VSS 2.24% at 214.8 mW on run main11 | main11, sign-off run |
@@ -98,44 +92,45 @@ command fails stands in `signoff/pending`.
   command's coverage, mutant and gate-level checks cannot start, each
   needing every bench run to pass.
 - The block has 138,714 cells at synthesis on run main15, 2.8 times the
-  planned 50,000, and 29,739 more after the tree stage's repair passes,
-  most of them hold buffers. Run main11's final netlist had 182,017, of
-  which 33,951 came from the tree stage's repair passes and 1,664 from
-  the ECO's passes. In run main3's synthesis the gearbox (41,213 cells)
-  and the rest of the reader (about 50,700) held most of it, against
-  22,000 planned.
-- clk_core setup at SS missed by 0.8 ps at one endpoint on run main11,
-  whose data path is SLVT from end to end and whose capture clock the skew
-  stage could not delay further (runs/main11.rst, sections 4 and 6). The
-  final resize round and the threshold swaps after it (below) are the
-  present flow's answer, not yet judged on a final database.
-- clk_core insertion at SS is 404.6 ps against 350 ps on run main11, and
-  on run main15's tree stage the latest clk_core registers are the
-  gearbox's slot registers at 479.1 ps, which the tree stage now delays to
-  the clk_half subport registers that capture them (runs/main15.rst,
-  section 3). The crossing pairs set it. On run main11 the divider path
-  cost about 121 ps at SS and clk_half's mean arrival was about 384 ps, so
-  the tree stage held clk_core's mean near 350 ps, and the latest register
-  lay about 50 ps above the mean after routing (runs/cts3.rst,
-  runs/main8.rst, section 3). The targets were derived for a core of about 25,900 um2, where this one
-  is 48,115 um2. Meeting 350 ps needs the divided clocks about 40 ps
-  earlier as well as a smaller clk_core spread.
-- Slew at FF on run main11: five pins of one scan enable net, worst 0.3226
-  ns against 0.32 ns. The final resize round splits such nets.
-- Clock pin slew at TT on run main11: 22 register clock pins over 60 ps on
-  one clk_core leaf net of 30 loads. The clock leaf twin stage gives such
-  nets a second leaf buffer; on run main14's routed block it left no
-  register clock pin over 54 ps at TT (runs/main14.rst), but no final
-  database with the twins has been judged.
+  planned 50,000, and 180,586 in its final netlist; the tree stage's
+  repair passes added 29,739, most of them hold buffers. In run main3's
+  synthesis the gearbox (41,213 cells) and the rest of the reader (about
+  50,700) held most of it, against 22,000 planned.
+- The clk_core tree at SS on run main15: the tree stage delays the
+  gearbox slot registers to the clk_half subport registers that capture
+  them, so that those crossings need no hold buffers (without it, run
+  main15's first tree put 7,474 hold buffers there and global routing
+  overflowed; runs/main15.rst, section 3). They are then clk_core's latest
+  registers, and insertion is 451.1 ps against 350 ps, skew 122.7 ps
+  against 80 ps, while the FF figures (297.9 and 75.6 ps) meet both. The
+  skew stage's floor, which would delay the 14,046 registers more than 76
+  ps under the latest, is out of its reach at about 4 s a swap step and is
+  left out (runs/main15.rst, section 6). The targets were derived for a
+  core of about 25,900 um2, where this one is 48,115 um2.
+- clk_half insertion at SS is 448.0 ps against 420 ps on run main15. The
+  divider path costs about 121 ps at SS, and the tree stage puts
+  clk_half's mean after clk_core's.
+- Crossing register pairs: 3,249 pairs at SS and 218 at FF, of 28,308,
+  exceed 80 ps of skew on run main15, the worst being clk_half registers
+  launching into clk_core registers that arrive up to 115.6 ps earlier at
+  SS (91.8 ps at FF). Setup and hold are met on every such pair in the
+  flow's timing.
+- Clock pin slew at TT: one register clock pin at 80.1 ps against 60 ps
+  on run main15, on a clk_half leaf twin net of 15 loads
+  (clknet_leaf_19_half_clk_regs_twin), by the flow's own measurement; the
+  twin stage measured its nets before the final round's route pass, which
+  gave every net new wires.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
   (3,282 registers and 136 macro inputs unpaired on run main11), so the rtl
-  rows stay in `signoff/pending`.
+  rows stay in `signoff/pending`. The rtl and gate-level checks have not
+  run on run main15.
 - The record check needs a whole sign-off run, constraint audit included,
   on one final database. The audit took 2 h 55 min with two jobs on run
-  main11's final database, on top of about 50 minutes of timing checks, and
-  has not been run with the rest.
+  main11's final database; on run main15's it was still running when this
+  was written, so runs/signoff.csv holds only the figures of the parts
+  that ended.
 
 ## Flow
 
@@ -150,9 +145,10 @@ corner, and are listed below in order.
 | Clock leaf twins (`results/5_6_clock_twins`) | flow/eco_clock.tcl | A second leaf buffer for each clock leaf net whose far clock pins come within 90% of the 60 ps slew limit at TT |
 | ECO route pass (`results/5_eco`) | flow/eco.tcl | Global routing of the changed nets, then detailed routing of the whole block afresh |
 | Threshold swaps (`results/5_7`, `5_8`) | flow/eco_swap.tcl | LVT to SLVT on failing setup paths at SS, given back where hold then misses at FF; combinational cells on paths still missing hold at FF take a higher threshold voltage where their FF setup slack is 600 ps or more |
-| Skew stage (`results/5_9_skew`) | flow/eco_skew.tcl | Threshold swaps in the clk_core tree that delay early registers and the capture registers of near-failing paths, given back on hold misses in both modes |
-| Final resize round (`results/5_11_resize`) | flow/eco_resize.tcl | Sizing for setup at SS with a 5 ps margin, slew splits and hold buffers at FF, then a route pass of the whole block afresh |
+| Skew stage (`results/5_9_skew`) | flow/eco_skew.tcl | Threshold swaps in the clk_core tree that delay the capture registers of near-failing paths, and the registers more than 76 ps under the latest where at most 500 lie there, given back on hold misses in both modes |
+| Final resize round (`results/5_11_resize`) | flow/eco_resize.tcl | Sizing for setup at SS with a 5 ps margin, slew splits, hold buffers for the pins that miss hold at FF or at SS, then a route pass of the whole block afresh |
 | Threshold swaps (`results/5_12_swap`) | flow/eco_swap.tcl | As after the ECO's route pass, on the final round's block |
+| Hold raises (`results/5_13_hold`) | flow/eco_hold.tcl | Every cell of a path within 1 ps of a hold miss at FF, launch register included, one threshold voltage up, kept where setup at SS keeps 20 ps |
 | Final stage (`results/6_final`) | flow/finish.tcl | Fill, final database, DEF, netlist, GDS and picture |
 
 Each route pass is followed by stages that change only threshold
@@ -252,7 +248,7 @@ The make targets are listed below.
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees and their repair, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO stages to the threshold swaps after its route pass (`results/5_8_swap_fast.odb`), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make eco-resize` | The two sizing rounds on the swapped block, each with a route pass around kept wires (`results/5_10_resize.odb`), which ran at commit 59cf5ea and are not taken by the final stage |
-| `make skew`, `make final-eco` | The skew stage (`results/5_9_skew.odb`), then the final resize round on its block with a route pass of the whole block afresh (`results/5_11_resize.odb`) and threshold swaps on the rerouted block (`results/5_12_swap.odb`), which the final stage takes |
+| `make skew`, `make final-eco` | The skew stage (`results/5_9_skew.odb`), then the final resize round on its block with a route pass of the whole block afresh (`results/5_11_resize.odb`), threshold swaps on the rerouted block (`results/5_12_swap.odb`) and the hold raises (`results/5_13_hold.odb`), which the final stage takes |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
