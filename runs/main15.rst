@@ -397,4 +397,40 @@ itself made before the final round's route pass.
 10 Sign-off
 ===========
 
-SIGNOFF_PARTS
+The sign-off command (signoff 1.6d) ran on the final database in parts
+with --only and --record, each with its own --out, side by side, from
+12:52. Lines as printed, most notes left out:
+
+.. code-block:: text
+
+   --only lock,design,size,structure,equiv,placement,crossings,grid,rebuilt,
+          frozen,levels,macros,routing,antenna  (-j 2)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  crossings    7 of 7 items passed, 180 s
+   PASS  grid         7 of 7 items passed, 297 s
+   PASS  placement    4 of 4 items passed, 420 s
+   PASS  macros       11 of 11 items passed, 702 s
+   PASS  routing      6 of 6 items passed, 983 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row kimzeyite_ing:record: remove the row
+           note: 5 figures were written to runs/signoff.csv, not compared
+
+   --only lvs  (-j 1)
+   PASS  lvs          7 of 7 items passed, 202 s
+
+   --only drc  (-j 3)
+   PASS  drc          3 of 3 items passed, 972 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 46268 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The record check's only failure was the pending row written for it
+before the parts ran; the row is removed. With --record the parts write
+their figures to runs/signoff.csv, which the check compares in a later
+run.
+
+TIMING_PART
