@@ -176,8 +176,9 @@ instance.
 
    * - Flip-flops
      - Clock to output
-   * - u_clocks.u_divider.half_divider_q and u_clocks.u_divider.qtr_divider_q
-       (module ing_divider)
+   * - u_clocks.u_divider.half_q and u_clocks.u_divider.qtr_q in the
+       synthesized and final netlists, the registers half_divider_q and
+       qtr_divider_q of module ing_divider in the RTL
      - 1 ps
    * - Every other flip-flop
      - 20 ps

@@ -433,4 +433,39 @@ before the parts ran; the row is removed. With --record the parts write
 their figures to runs/signoff.csv, which the check compares in a later
 run.
 
-TIMING_PART
+.. code-block:: text
+
+   --only parasitics,corners,slack,electrical,power,ir  (-j 4)
+   ERROR power        0 of 1 items passed, 1575 s
+           error run: sim.delay_ps: u_clocks.u_divider.half_divider_q* must match an instance
+             or cell of the final netlist and give a time above zero
+   ERROR ir           (the same)
+   FAIL  electrical   13 of 15 items passed, 1820 s
+           fail pending/slew/func/FF: nothing fails under the pending row ...: remove the row
+           fail pending/slew/shift/FF: (the same)
+   PASS  parasitics   3 of 3 items passed, 1823 s
+   FAIL  slack        36 of 37 items passed, 1825 s
+           fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+   PASS  corners      11 of 11 items passed, 1825 s
+
+Slack and electrical fail only on their pending rows, written for run
+main11's misses, which are removed. Worst slack, in ps:
+
+.. code-block:: text
+
+   func   setup SS +2.4 (stream 0's first_hot_q[1][0] to the arbiter's read_void_q[1])
+          hold  SS +1.3 (scan_in[9] to a gearbox slot register's scan input)
+          hold  TT +6.0, hold FF +1.6 (u_aligner.row_q[17] to open_addr[29])
+   shift  setup SS +2,877; hold SS +6.8, TT +6.0, FF +1.6
+   slew   0.3109 ns at worst (FF, both modes) against 0.32 ns; capacitance 16.93 fF against 23.04
+
+The power and ir checks did not run: the netlist simulation delays named
+the divider registers by their RTL names (half_divider_q, qtr_divider_q),
+and synthesis names them after the module's outputs, half_q and qtr_q.
+The configuration now names half_q and qtr_q, and the integration notes
+(section 5) give both names.
+
+scripts/scan_shift.sh on the final netlist: SCAN SHIFT PASS, all sixteen
+chains, 3,502 cycles of 10 ns, seed 1.
+
+POWER_PART

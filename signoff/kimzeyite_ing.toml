@@ -105,7 +105,7 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and the
 # the two dividers 1 ps, so that the divided clocks rise before any data
 # moves, as they do in the block.
 [sim]
-delay_ps = { "*DF*" = 20, "u_clocks.u_divider.half_divider_q*" = 1, "u_clocks.u_divider.qtr_divider_q*" = 1 }
+delay_ps = { "*DF*" = 20, "u_clocks.u_divider.half_q*" = 1, "u_clocks.u_divider.qtr_q*" = 1 }
 
 # The dividers are written with blocking assignments for the same reason, and
 # Yosys's reading turns them into ordinary flip-flops.

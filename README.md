@@ -18,10 +18,12 @@ and the project's own OpenROAD stages after it.
 
 **The design is not signed off.** Run main15 (runs/main15.rst) takes the
 present RTL (commit 926eab4) and the flow of commit 499c2c4 from synthesis
-to a final database and GDS with no detailed routing violation. On its
-extracted parasitics the flow's own timing meets setup at SS (+2.4 ps) and
-hold at SS (+1.3 ps) and FF (+1.6 ps) in func mode. The clock report fails
-four clock targets, all from the spread of clk_core at SS: the gearbox slot
+to a final database and GDS with no detailed routing violation. In the
+sign-off command's timing it meets setup (+2.4 ps at SS) and hold (+1.3 ps
+at SS, +1.6 ps at FF) in both modes, and slew and capacitance at every
+corner; LVS, DRC and the structure, routing and placement checks pass. The
+project's clock report fails four clock targets, all from the spread of
+clk_core at SS: the gearbox slot
 registers, which the tree stage delays to the clk_half subport registers
 that capture them, are clk_core's latest (insertion 451.1 ps, skew 122.7
 ps at SS), clk_half's insertion is 448.0 ps at SS, and 3,249 crossing
@@ -67,8 +69,8 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Skew within a domain, SS and FF | at most 80 ps | **clk_core 122.7 ps at SS (open)** and 75.6 ps at FF, clk_half 79.3 ps at SS and 76.9 ps at FF, clk_qtr 4.1 ps on run main15 | main15, clock report |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | **3,249 pairs over 80 ps at SS, worst -115.6 ps (clk_half to clk_core), and 218 at FF, worst -91.8 ps, of 28,308 pairs, on run main15 (open)** | main15, clock report |
 | Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 45.5 ps at SS, 25.8 ps at FF, against 50 ps on clk_core, on run main15 | main15, clock report |
-| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | **setup -0.8 ps in func mode at SS, 1 of 52,216 endpoints, on run main11 (open)**; hold met in both modes at SS, TT and FF | main11, sign-off run in parts |
-| Slew and capacitance | Liberty's and the SDC's limits | **slew over 0.32 ns at FF in both modes on 5 pins of one scan enable net, worst 0.3226 ns, on run main11 (open)**; capacitance met | main11, sign-off run |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | met: setup +2.4 ps in func mode at SS, hold +1.3 ps at SS, +6.0 ps at TT and +1.6 ps at FF, both modes, on run main15 | main15, sign-off timing part |
+| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3109 ns at worst against 0.32 ns, on run main15 | main15, sign-off timing part |
 | Clock pin slew at TT | 60 ps (clocks check) | **1 register clock pin over 60 ps, 80.1 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)**; the constraint audit, which judges it, had not ended | main15, flow/eco_clock.tcl plan pass on the final database |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main15 (107 of 532 windows) | main15, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main15 | main15, sign-off parts |
@@ -197,7 +199,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
 | `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item (which passed on run main11's final database) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
-| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main8 (3,498 shift cycles, 30 minutes), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
+| `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main15 (3,502 shift cycles) and of run main8 (3,498), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 `scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
 latest clk_core registers and traces the latest one's branch to the pin,
