@@ -468,4 +468,18 @@ The configuration now names half_q and qtr_q, and the integration notes
 scripts/scan_shift.sh on the final netlist: SCAN SHIFT PASS, all sixteen
 chains, 3,502 cycles of 10 ns, seed 1.
 
-POWER_PART
+The power and ir checks then ran alone with the corrected names:
+
+.. code-block:: text
+
+   --only power,ir  (-j 4)
+   PASS  power        3 of 3 items passed, 1347 s
+           total 212.1 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 1488 s
+           drop/VDD 2.3006 % (at most 3), 16.1 mV
+           drop/VSS 2.0677 % (at most 3), 14.5 mV
+
+The constraint audit (``--only clocks,sdc,constrained,exceptions -j
+3``), started at 12:52 beside the other parts, had not ended when this
+record was written; the rtl and gatesim checks were not run on this
+database.

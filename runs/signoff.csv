@@ -4,6 +4,7 @@ kimzeyite_ing,core_area_um2,48115
 kimzeyite_ing,die_area_um2,49087.2
 kimzeyite_ing,hold_slack_ns,0.00131
 kimzeyite_ing,period_ns,1
+kimzeyite_ing,power_mw,212.106
 kimzeyite_ing,setup_slack_ns,0.002398
 kimzeyite_ing,synth_cells,138694
 kimzeyite_ing,wire_length_um,1.56735e+06

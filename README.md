@@ -21,16 +21,16 @@ present RTL (commit 926eab4) and the flow of commit 499c2c4 from synthesis
 to a final database and GDS with no detailed routing violation. In the
 sign-off command's timing it meets setup (+2.4 ps at SS) and hold (+1.3 ps
 at SS, +1.6 ps at FF) in both modes, and slew and capacitance at every
-corner; LVS, DRC and the structure, routing and placement checks pass. The
-project's clock report fails four clock targets, all from the spread of
-clk_core at SS: the gearbox slot
-registers, which the tree stage delays to the clk_half subport registers
-that capture them, are clk_core's latest (insertion 451.1 ps, skew 122.7
-ps at SS), clk_half's insertion is 448.0 ps at SS, and 3,249 crossing
-register pairs at SS and 218 at FF exceed 80 ps of skew. The sign-off
-command ran on the final database in parts; the figures below name the
-part that gave them, and the constraint audit had not ended when this was
-written.
+corner; LVS, DRC, power, IR drop and the structure, routing and placement
+checks pass. The project's clock report fails four clock targets, all
+from the spread of clk_core at SS: the gearbox slot registers, which the
+tree stage delays to the clk_half subport registers that capture them,
+are clk_core's latest (insertion 451.1 ps, skew 122.7 ps at SS),
+clk_half's insertion is 448.0 ps at SS, and 3,249 crossing register pairs
+at SS and 218 at FF exceed 80 ps of skew. The sign-off command ran on the
+final database in parts; the figures below name the part that gave them.
+The constraint audit had not ended when this was written, and the rtl
+and gate-level checks were not run on this database.
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Clock pin slew at TT | 60 ps (clocks check) | **1 register clock pin over 60 ps, 80.1 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)**; the constraint audit, which judges it, had not ended | main15, flow/eco_clock.tcl plan pass on the final database |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main15 (107 of 532 windows) | main15, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main15 | main15, sign-off parts |
-| Static IR drop | at most 3% of the supply | VDD 2.66%, VSS 2.24% at 214.8 mW on run main11 | main11, sign-off run |
+| Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 212.1 mW on run main15 | main15, sign-off power part |
 
 ## Open items
 
@@ -130,8 +130,8 @@ command fails stands in `signoff/pending`.
   run on run main15.
 - runs/signoff.csv holds the figures that the sign-off parts with
   `--record` wrote on run main15's final database (cell, core and die
-  area, synthesized cells, wire length); the timing parts' figures are
-  added when they end. The constraint audit took 2 h 55 min with two jobs
+  area, synthesized cells, wire length, setup and hold slack, period and
+  power). The constraint audit took 2 h 55 min with two jobs
   on run main11's final database, and on run main15's it had not ended
   when this was written.
 
