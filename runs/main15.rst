@@ -479,7 +479,26 @@ The power and ir checks then ran alone with the corrected names:
            drop/VDD 2.3006 % (at most 3), 16.1 mV
            drop/VSS 2.0677 % (at most 3), 14.5 mV
 
+The rtl and gate-level checks ran after them (``--only rtl,gatesim -j 3
+--record``, 71 minutes beside the audit):
+
+.. code-block:: text
+
+   OPEN  gatesim      22 of 24 items passed, 4248 s
+           fail synth/test=workload_x1: ... receive rate 106.437 bytes per cycle, below 128
+           fail final/test=workload_x1: (the same)
+   OPEN  rtl          4 of 6 items passed, 4253 s
+           fail registers: 3387 of 24961 registers' next states differ from the RTL:
+             u_release.done_q[1][0], u_release.done_q[1][10], ... and 3382 more
+           fail macros: 136 of 2912 macro inputs differ from the RTL:
+             u_descq.g_queue[3].u_queue.u_ram/wdata_in[26], ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+Both stand on their pending rows, now with these figures. The record
+check's error comes from a part whose checks give no figure of their
+own; in the parts that give figures it wrote them.
+
 The constraint audit (``--only clocks,sdc,constrained,exceptions -j
 3``), started at 12:52 beside the other parts, had not ended when this
-record was written; the rtl and gatesim checks were not run on this
-database.
+record was written.

@@ -29,8 +29,8 @@ are clk_core's latest (insertion 451.1 ps, skew 122.7 ps at SS),
 clk_half's insertion is 448.0 ps at SS, and 3,249 crossing register pairs
 at SS and 218 at FF exceed 80 ps of skew. The sign-off command ran on the
 final database in parts; the figures below name the part that gave them.
-The constraint audit had not ended when this was written, and the rtl
-and gate-level checks were not run on this database.
+The constraint audit had not ended when this was written; the rtl and
+gate-level checks are open only on their pending rows.
 
 ## Targets and results
 
@@ -125,9 +125,11 @@ command fails stands in `signoff/pending`.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
-  (3,282 registers and 136 macro inputs unpaired on run main11), so the rtl
-  rows stay in `signoff/pending`. The rtl and gate-level checks have not
-  run on run main15.
+  (3,387 registers and 136 macro inputs unpaired on run main15's final
+  netlist), so the rtl rows stay in `signoff/pending`. The gate-level
+  check passes 22 of its 24 runs on run main15's netlists and fails only
+  test=workload_x1, on the synthesized and the final netlist (106.437
+  bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
   `--record` wrote on run main15's final database (cell, core and die
   area, synthesized cells, wire length, setup and hold slack, period and
