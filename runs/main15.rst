@@ -500,5 +500,28 @@ check's error comes from a part whose checks give no figure of their
 own; in the parts that give figures it wrote them.
 
 The constraint audit (``--only clocks,sdc,constrained,exceptions -j
-3``), started at 12:52 beside the other parts, had not ended when this
-record was written.
+3``), started at 12:52 beside the other parts, ended after 8,550 s
+(2 h 22 min):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 8544 s
+   FAIL  clocks       13 of 16 items passed, 8545 s
+           fail port_skew/func/SS/clk_core: 0.062922 ns (at most 0.05),
+             u_reader.u_gearbox.g_stream[1].g_beat[2].g_lane[3].slot_q[99]$_DFF_P_/CLK at 0.4421,
+             mean 0.3792; 2 of 1075 port registers over
+           fail slew/func/TT: 80.15 ps (at most 60), u_clocks.half_rst$_DFF_P_/CLK; 1 of 25287 pins over
+           fail slew/shift/TT: (the same)
+   PASS  constrained  19 of 19 items passed, 8545 s
+   PASS  sdc          21 of 21 items passed, 8550 s
+   FAIL  record       (the pending row removed since)
+
+The audit read the pending rows as they stood at its start. The clock pin
+slew misses are the one pin that the flow's own measurement found
+(section 9). port_skew is a new miss: a gearbox slot register, a port
+register through its scan input, stands 62.9 ps after clk_core's mean at
+SS, where the limit is 50 ps, because the tree stage delays the slot
+registers (section 3). The project's clock report read 45.5 ps at worst
+for clk_core's port registers; why its set of port registers leaves this
+one out was not looked into. Each of the three clocks items now has a
+pending row of its own with these figures.

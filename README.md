@@ -29,8 +29,9 @@ are clk_core's latest (insertion 451.1 ps, skew 122.7 ps at SS),
 clk_half's insertion is 448.0 ps at SS, and 3,249 crossing register pairs
 at SS and 218 at FF exceed 80 ps of skew. The sign-off command ran on the
 final database in parts; the figures below name the part that gave them.
-The constraint audit had not ended when this was written; the rtl and
-gate-level checks are open only on their pending rows.
+The constraint audit fails clocks on port_skew at SS (a slot register 62.9
+ps from clk_core's mean, limit 50 ps) and on one clock pin at 80.15 ps at
+TT; the rtl and gate-level checks are open only on their pending rows.
 
 ## Targets and results
 
@@ -68,10 +69,10 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 297.9, 319.5 and 218.3 ps on run main15 | main15, clock report |
 | Skew within a domain, SS and FF | at most 80 ps | **clk_core 122.7 ps at SS (open)** and 75.6 ps at FF, clk_half 79.3 ps at SS and 76.9 ps at FF, clk_qtr 4.1 ps on run main15 | main15, clock report |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | **3,249 pairs over 80 ps at SS, worst -115.6 ps (clk_half to clk_core), and 218 at FF, worst -91.8 ps, of 28,308 pairs, on run main15 (open)** | main15, clock report |
-| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | 45.5 ps at SS, 25.8 ps at FF, against 50 ps on clk_core, on run main15 | main15, clock report |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | **62.9 ps at SS on clk_core against 50 ps, 2 of 1,075 port registers, in the constraint audit (open)**; the project's clock report, whose set leaves them out, read 45.5 ps at SS and 25.8 ps at FF, on run main15 | main15, constraint audit and clock report |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | met: setup +2.4 ps in func mode at SS, hold +1.3 ps at SS, +6.0 ps at TT and +1.6 ps at FF, both modes, on run main15 | main15, sign-off timing part |
 | Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3109 ns at worst against 0.32 ns, on run main15 | main15, sign-off timing part |
-| Clock pin slew at TT | 60 ps (clocks check) | **1 register clock pin over 60 ps, 80.1 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)**; the constraint audit, which judges it, had not ended | main15, flow/eco_clock.tcl plan pass on the final database |
+| Clock pin slew at TT | 60 ps (clocks check) | **1 of 25,287 register clock pins over 60 ps, 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)** | main15, constraint audit |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main15 (107 of 532 windows) | main15, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main15 | main15, sign-off parts |
 | Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 212.1 mW on run main15 | main15, sign-off power part |
@@ -117,10 +118,16 @@ command fails stands in `signoff/pending`.
   launching into clk_core registers that arrive up to 115.6 ps earlier at
   SS (91.8 ps at FF). Setup and hold are met on every such pair in the
   flow's timing.
+- port_skew at SS in the constraint audit: 2 of 1,075 clk_core port
+  registers are more than 50 ps from the clock's mean, worst 62.9 ps, a
+  gearbox slot register that is a port register through its scan input
+  and that the tree stage delays with the other slot registers. The
+  project's clock report, whose set of port registers leaves it out, read
+  45.5 ps at worst.
 - Clock pin slew at TT: one register clock pin at 80.1 ps against 60 ps
   on run main15, on a clk_half leaf twin net of 15 loads
-  (clknet_leaf_19_half_clk_regs_twin), by the flow's own measurement; the
-  twin stage measured its nets before the final round's route pass, which
+  (clknet_leaf_19_half_clk_regs_twin), at u_clocks.half_rst's clock pin in
+  the constraint audit (80.15 ps); the twin stage measured its nets before the final round's route pass, which
   gave every net new wires.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
@@ -133,9 +140,9 @@ command fails stands in `signoff/pending`.
 - runs/signoff.csv holds the figures that the sign-off parts with
   `--record` wrote on run main15's final database (cell, core and die
   area, synthesized cells, wire length, setup and hold slack, period and
-  power). The constraint audit took 2 h 55 min with two jobs
-  on run main11's final database, and on run main15's it had not ended
-  when this was written.
+  power). The constraint audit ran as a part of its own (2 h 22 min
+  with three jobs), so no whole run has yet compared a run's figures with
+  the file.
 
 ## Flow
 
