@@ -119,9 +119,10 @@ The findings of the first review are listed below.
        14,500 cells, and scan hold repair about 3,000 more, so the estimate of
        46,000 cells was low.
      - Moderate
-     - The macro clock pins are tapped about 60 ps ahead of their interface
-       registers, which meets the 50 ps macro hold without buffers. The
-       estimate now includes scan hold repair and the prefetch buffers.
+     - The bank and queue clock pins get a tree of their own per domain,
+       45 ps ahead of their interface registers at FF (about 85 ps at SS),
+       which meets the 50 ps macro hold without buffers. The estimate now
+       includes scan hold repair and the prefetch buffers.
      - Cell counts after synthesis and routing in the run table, hold at FF
        in the sign-off run
    * - R12
@@ -223,8 +224,9 @@ trees and routing by run main3 (runs/main3.rst).
      - Pass, 128.0 bytes per cycle with load-balanced subports.
    * - R1, S2
      - test=workload_x1 (destination-chosen subports)
-     - Fails at 124.2 bytes per cycle after three attempts on the reader
-       (runs/reader_x1.rst). Listed in signoff/pending.
+     - Fails at 106.437 bytes per cycle at the testbench's seed, with
+       requests of 64 to 272 bytes (105.107 to 108.763 over seeds 1 to 4,
+       runs/throughput.rst). Listed in signoff/pending.
    * - R2
      - test=workload, test=directed (x4 set)
      - Pass.
