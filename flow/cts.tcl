@@ -385,6 +385,154 @@ foreach {domain cell} {clk_core BUFx16f_ASAP7_75t_SL clk_half BUFx16f_ASAP7_75t_
     -location [beside_root $domain]]
 }
 
+# ---------------------------------------------------------------- stages without reach
+# The wire repair of the tree builder buffers the long net from each
+# multiplexer to its tree root, and the root driver above then lands beside
+# that repair buffer; the register tree's root buffer also drives only the
+# H-tree's root beside it. Each such pair of buffers within 20 um, the first
+# driving only the second, is one stage of about 22 ps at SS that carries
+# the clock no further (run main15's clk_half: a BUFx12 14 um after its root
+# driver, and two BUFx16f 0.5 um apart, 44 ps of its 273.6 ps to the root of
+# its register tree). The second of each pair is taken out, and the first
+# drives its loads, from the root driver and the macro tree's root down to
+# the H-tree roots.
+proc single_buffer_load {net} {
+  set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clock_root_* [$inst getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+proc near {a b limit} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by) <= [dbu $limit]}
+}
+
+set collapse_log {}
+set walk_roots {}
+foreach domain {clk_core clk_half clk_qtr} {
+  lappend walk_roots $domain [sta::sta_to_db_inst $root_driver($domain)]
+  if {[info exists macro_root($domain)]} {
+    lappend walk_roots $domain $macro_root($domain)
+  }
+}
+foreach {domain root} $walk_roots {
+  set waiting [list $root]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting buffer]
+    set net [[$buffer findITerm Y] getNet]
+    while 1 {
+      set next [single_buffer_load $net]
+      if {$next eq "NULL" || ![near $buffer $next 20.0]} break
+      set next_net [[$next findITerm Y] getNet]
+      set moved [lmap iterm [$next_net getITerms] {if {[$iterm getInst] eq $next} continue; set iterm}]
+      lappend collapse_log [list $domain [$buffer getName] [$next getName] [[$next getMaster] getName]]
+      odb::dbInst_destroy $next
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $next_net
+    }
+    # The walk ends at the H-tree buffers (clkbuf_<level>_, clkbuf_leaf_),
+    # whose levels the tree builder balanced.
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          ![regexp {^clkbuf_([0-9]|leaf)} [$inst getName]] && ![string match macro_clock_root_* [$inst getName]]} {
+        lappend waiting $inst
+      }
+    }
+  }
+}
+foreach entry $collapse_log {
+  puts [format "stage taken out: %-9s %-32s drives the loads of %s (%s)" {*}$entry]
+}
+
+# ---------------------------------------------------------------- far sinks
+# The clustering can hang a register on a leaf far from it: on run main15's
+# tree, u_clocks.half_rst sat 104 um from its clk_half leaf buffer, with no
+# other leaf of that tree within 52 um, and came 31 ps after the leaf's
+# other registers, the latest register of clk_half; it set the crossing
+# skew against clk_core and with it the core trunk. In the divided trees,
+# a register more than 60 um from its leaf buffer gets a leaf buffer of its
+# own beside it, driven from the nearest buffer above the leaves of the same
+# ungated tree; the early-branch trunks below then set its arrival.
+proc inner_tree_buffers {root} {
+  set found {}
+  set waiting [list $root]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting inst]
+    lappend found $inst
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] &&
+          ![string match clkbuf_leaf_* [$load getName]] && ![string match macro_clock_root_* [$load getName]]} {
+        lappend waiting $load
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set far_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set far_log    {}
+foreach domain {clk_half clk_qtr} {
+  set inner  [inner_tree_buffers [sta::sta_to_db_inst $root_driver($domain)]]
+  set leaves {}
+  foreach inst $inner {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match SDFH* [[$sink getMaster] getName]]} continue
+      set far [distance $leaf $sink]
+      if {$far <= 60.0} continue
+      set nearest  ""
+      set shortest 1e9
+      foreach inst $inner {
+        set d [distance $inst $sink]
+        if {$d < $shortest} {
+          set nearest  $inst
+          set shortest $d
+        }
+      }
+      set index  [llength $far_log]
+      set buffer [odb::dbInst_create $block $far_master clkbuf_leaf_far_$index]
+      set location [$sink getLocation]
+      $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] + [$site getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_leaf_far_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      lappend far_log [list [$sink getName] [$leaf getName] $far [$nearest getName] $shortest]
+    }
+  }
+}
+foreach entry $far_log {
+  puts [format "far sink %s: %s at %.1f um, now on a leaf of its own under %s at %.1f um" {*}$entry]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -409,13 +557,23 @@ proc clock_arrivals {pin} {
   return $found
 }
 
-proc domain_arrivals {} {
+# The arrivals at one clock pin, of its one clock.
+proc pin_arrival {pin_name} {
+  dict get [lindex [dict values [clock_arrivals [get_pins $pin_name]]] 0]
+}
+
+# skip: a dict whose keys are the registers left out (the dividers by
+# default).
+proc domain_arrivals {{skip ""}} {
+  if {$skip eq ""} {
+    set skip $::divider_set
+  }
   sta::worst_slack_cmd max
   set result {}
   foreach pin [sta::all_registers -clock_pins] {
     set inst [$pin instance]
     if {![string match SDFH* [[$inst cell] name]]} continue
-    if {[[sta::sta_to_db_inst $inst] getName] in $::divider_names} continue
+    if {[dict exists $skip [[sta::sta_to_db_inst $inst] getName]]} continue
     dict for {clock corners} [clock_arrivals $pin] {
       dict for {corner time} $corners {
         dict lappend result $clock,$corner $time
@@ -425,13 +583,17 @@ proc domain_arrivals {} {
   return $result
 }
 
-proc domain_means {} {
-  dict map {key values} [domain_arrivals] {
+proc domain_means {{skip ""}} {
+  dict map {key values} [domain_arrivals $skip] {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
   }
 }
 
 set divider_names [lmap domain {clk_half clk_qtr} {$divider($domain) getName}]
+set divider_set   [dict create]
+foreach name $divider_names {
+  dict set divider_set $name 1
+}
 
 # ---------------------------------------------------------------- trunk delays
 # Every divided clock carries the divider register and its inverter, which
@@ -440,7 +602,6 @@ set divider_names [lmap domain {clk_half clk_qtr} {$divider($domain) getName}]
 # whichever leaves the smaller error at both corners. FF errors count
 # double, as FF delays are about half as long. The delays below are first
 # guesses, replaced by what each insertion measures.
-set core_limit    350.0
 set trunk_cells   {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set unit_delay(BUFx4_ASAP7_75t_L) {24 13}
 set unit_delay(BUFx4_ASAP7_75t_R) {30 14}
@@ -450,9 +611,8 @@ set trunk_log     {}
 
 # Grows a trunk ahead of each of load_pins until the quantity that measure
 # returns ({slow ps fast ps}) reaches the targets, and never beyond ceiling
-# at SS. The buffers go beside the core multiplexer, or with at_load set,
-# beside each load pin's cell.
-proc grow_trunk {name load_pins measure target_slow target_fast {ceiling 1e9} {at_load 0}} {
+# at SS. The buffers go beside the core multiplexer.
+proc grow_trunk {name load_pins measure target_slow target_fast {ceiling 1e9}} {
   global unit_delay trunk_cells trunk_log
   set now [{*}$measure]
   set index 0
@@ -474,11 +634,8 @@ proc grow_trunk {name load_pins measure target_slow target_fast {ceiling 1e9} {a
       return
     }
     set count 0
+    set location [$::root_mux(clk_core) getLocation]
     foreach load_pin $load_pins {
-      set location [$::root_mux(clk_core) getLocation]
-      if {$at_load} {
-        set location [[[sta::sta_to_db_pin [get_pins $load_pin]] getInst] getLocation]
-      }
       insert_buffer -buffer_cell $best -buffer_name clock_trunk_${name}_${index}_$count -load_pins [get_pins $load_pin] \
         -location [list [microns [lindex $location 0]] [microns [expr {[lindex $location 1] + [$::site getHeight]}]]]
       incr count
@@ -493,48 +650,46 @@ proc grow_trunk {name load_pins measure target_slow target_fast {ceiling 1e9} {a
   }
 }
 
-proc register_mean {domain} {
-  set means [domain_means]
+proc register_mean {domain {skip ""}} {
+  set means [domain_means $skip]
   dict create slow [dict get $means $domain,slow] fast [dict get $means $domain,fast]
 }
 
-# The core tree is delayed to the latest divided tree, as far as its 350 ps
-# insertion limit allows, and divided trees still early are then delayed to
-# the core. Where the limits cannot both hold, the core trunk splits the miss
-# evenly between core insertion and crossing skew. The limits hold for
-# midway arrivals. Those are right for clk_core at SS here, and the late
-# arrivals that balancing reads grow by about 5% more than them.
-proc core_midway {} {
-  set values {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [$pin instance]
-    if {![string match SDFH* [[$inst cell] name]] || [[sta::sta_to_db_inst $inst] getName] in $::divider_names} continue
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
-          lappend times [sta::time_sta_ui [$path arrival]]
-        }
-      }
-      $paths finish
-    }
-    if {[llength $times] == 2} {
-      lappend values [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-    }
+# The gearbox's slot registers are clk_core registers whose own trunks
+# (below) set them to the clk_half subport registers that capture them, so
+# the core trunk is set on the other clk_core registers.
+set slot_gates        {}
+set slot_registers    {}
+set subport_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_reader.u_gearbox.g_stream*.u_gate.u_cell} $name]} {
+    lappend slot_gates $inst
+  } elseif {[string match {u_reader.u_gearbox.g_stream*slot_q*} $name]} {
+    lappend slot_registers $inst
+  } elseif {[string match {u_reader.u_gearbox.g_subport*data_q*} $name]} {
+    lappend subport_registers $inst
   }
-  return $values
+}
+if {![llength $slot_gates] || ![llength $slot_registers] || ![llength $subport_registers]} {
+  error "gearbox slot clocks: [llength $slot_gates] gates, [llength $slot_registers] slot and [llength $subport_registers] subport registers"
+}
+set rest_skip $divider_set
+foreach inst $slot_registers {
+  dict set rest_skip [$inst getName] 1
 }
 
-set arrivals    [domain_arrivals]
-set means       [domain_means]
-set midway      [core_midway]
-set skew_late   [expr {1.05 * 80.0}]
-set core_above  [expr {[tcl::mathfunc::max {*}[dict get $arrivals clk_core,slow]] - [dict get $means clk_core,slow]}]
+# The core trunk sets the clk_core mean late enough that the latest divided
+# register comes within 70 ps (at SS, late arrivals, which read about 5% over
+# the midway arrivals that the 80 ps limit is judged on) of the earliest
+# clk_core register, and no later than the latest divided clock's mean. The
+# 350 ps insertion limit is not reached by the clk_core tree itself at SS,
+# so it sets no trunk. Divided trees still early are then delayed to the
+# clk_core mean.
+set arrivals    [domain_arrivals $rest_skip]
+set means       [domain_means $rest_skip]
+set skew_target [expr {1.05 * 70.0}]
 set core_below  [expr {[dict get $means clk_core,slow] - [tcl::mathfunc::min {*}[dict get $arrivals clk_core,slow]]}]
-set core_late   [expr {[dict get $means clk_core,slow] + $core_above + 1.05 * ($core_limit - [tcl::mathfunc::max {*}$midway])}]
 
 set latest clk_half
 if {[dict get $means clk_qtr,slow] > [dict get $means clk_half,slow]} {
@@ -542,29 +697,137 @@ if {[dict get $means clk_qtr,slow] > [dict get $means clk_half,slow]} {
 }
 set divided_max [tcl::mathfunc::max {*}[dict get $arrivals $latest,slow]]
 set balanced    [dict get $means $latest,slow]
-set capped      [expr {$core_late - $core_above}]
-set even        [expr {($divided_max + $core_below - $skew_late + $core_late - $core_above) / 2}]
-if {$capped >= $balanced} {
-  set core_slow $balanced
-} elseif {$divided_max - ($capped - $core_below) <= $skew_late} {
-  set core_slow $capped
-} else {
-  set core_slow [expr {min($balanced, $even)}]
-}
-puts [format "core target %.1f ps: balanced %.1f, capped %.1f, even %.1f, now %.1f" \
-  $core_slow $balanced $capped $even [dict get $means clk_core,slow]]
+set crossing    [expr {$divided_max - $skew_target + $core_below}]
+set core_slow   [expr {min($balanced, $crossing)}]
+puts [format "core target %.1f ps: balanced %.1f, crossing %.1f, now %.1f" \
+  $core_slow $balanced $crossing [dict get $means clk_core,slow]]
 set short     [expr {[dict get $means $latest,slow] - $core_slow}]
 set core_fast [expr {[dict get $means $latest,fast] - $short * [dict get $means clk_core,fast] / [dict get $means clk_core,slow]}]
 if {$core_slow > [dict get $means clk_core,slow]} {
-  grow_trunk clk_core [sta::get_full_name $root_driver(clk_core)]/A {register_mean clk_core} $core_slow $core_fast \
-    [expr {max($capped, $core_slow)}]
+  grow_trunk clk_core [sta::get_full_name $root_driver(clk_core)]/A [list register_mean clk_core $rest_skip] \
+    $core_slow $core_fast $balanced
 }
-set means [domain_means]
+set means [domain_means $rest_skip]
 foreach domain {clk_half clk_qtr} {
   if {[dict get $means $domain,slow] < [dict get $means clk_core,slow]} {
-    grow_trunk $domain [sta::get_full_name $root_driver($domain)]/A [list register_mean $domain] \
+    grow_trunk $domain [sta::get_full_name $root_driver($domain)]/A [list register_mean $domain $rest_skip] \
       [dict get $means clk_core,slow] [dict get $means clk_core,fast]
   }
+}
+
+# ---------------------------------------------------------------- early branches
+# A leaf that hangs high in a divided tree clocks its registers early: on
+# run main15's clk_half tree, ten gearbox registers near the tree's root
+# came 55 ps before the domain's mean, which set clk_half's skew. The skew
+# stage after routing leaves the divided branches alone, so here each
+# divided leaf whose registers' mean is more than 20 ps under its domain's
+# mean at SS gets a trunk of its own ahead of it, to the domain's mean.
+#
+# Grows a trunk ahead of each load pin (one per group of registers) until
+# the mean arrival of its registers meets the targets, one buffer a round
+# from cells, FF errors counting double, and never beyond ceiling at SS. Each round reads every group once
+# and takes the delays that the last round's buffers added, averaged by
+# cell. Returns the number of buffers.
+proc grow_branch_trunks {name load_pins groups target_slow target_fast cells {ceiling 1e9}} {
+  global unit_delay trunk_log
+  set added 0
+  for {set round 0} {$round < 10} {incr round} {
+    sta::worst_slack_cmd max
+    set deltas {}
+    foreach load_pin $load_pins registers $groups {
+      set now($load_pin) [arrival_mean $registers]
+      if {[info exists last_cell($load_pin)]} {
+        dict lappend deltas $last_cell($load_pin) [list \
+          [expr {[dict get $now($load_pin) slow] - [dict get $last_mean($load_pin) slow]}] \
+          [expr {[dict get $now($load_pin) fast] - [dict get $last_mean($load_pin) fast]}]]
+        unset last_cell($load_pin)
+      }
+    }
+    dict for {cell pairs} $deltas {
+      set slow [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 0}]] / [llength $pairs]}]
+      set fast [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 1}]] / [llength $pairs]}]
+      set unit_delay($cell) [list $slow $fast]
+      lappend trunk_log [list $name $cell $slow $fast]
+      puts [format "trunk %s round %d %-20s %3d loads %6.1f %6.1f ps" $name $round $cell [llength $pairs] $slow $fast]
+    }
+    set placed 0
+    foreach load_pin $load_pins {
+      set need_slow  [expr {$target_slow - [dict get $now($load_pin) slow]}]
+      set need_fast  [expr {$target_fast - [dict get $now($load_pin) fast]}]
+      set best       ""
+      set best_error [expr {max(abs($need_slow), 2 * abs($need_fast))}]
+      foreach cell $cells {
+        lassign $unit_delay($cell) slow fast
+        if {[dict get $now($load_pin) slow] + $slow > $ceiling} continue
+        set error [expr {max(abs($need_slow - $slow), 2 * abs($need_fast - $fast))}]
+        if {$error < $best_error} {
+          set best       $cell
+          set best_error $error
+        }
+      }
+      if {$best eq ""} continue
+      set location [[[sta::sta_to_db_pin [get_pins $load_pin]] getInst] getLocation]
+      insert_buffer -buffer_cell $best -buffer_name clock_trunk_${name}_${round}_$placed \
+        -load_pins [get_pins $load_pin] \
+        -location [list [microns [lindex $location 0]] [microns [expr {[lindex $location 1] + [$::site getHeight]}]]]
+      set last_cell($load_pin) $best
+      set last_mean($load_pin) $now($load_pin)
+      incr placed
+    }
+    incr added $placed
+    if {!$placed} break
+  }
+  return $added
+}
+
+# The mean clock arrival of registers, on the timer's present arrivals.
+proc arrival_mean {registers} {
+  set sums {slow 0.0 fast 0.0}
+  foreach register $registers {
+    dict for {corner time} [pin_arrival [$register getName]/CLK] {
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  dict map {corner sum} $sums {expr {$sum / [llength $registers]}}
+}
+
+proc leaf_registers {leaf} {
+  lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set inst
+  }
+}
+
+set leaf_buffers [lmap inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set inst
+}]
+set branch_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set means [domain_means $rest_skip]
+set early_log {}
+sta::worst_slack_cmd max
+foreach domain {clk_half clk_qtr} {
+  set pins   {}
+  set groups {}
+  foreach leaf $leaf_buffers {
+    set registers [leaf_registers $leaf]
+    if {![llength $registers]} continue
+    set clock [lindex [dict keys [clock_arrivals [get_pins [[lindex $registers 0] getName]/CLK]]] 0]
+    if {$clock ne $domain} continue
+    set mean [arrival_mean $registers]
+    if {[dict get $mean slow] >= [dict get $means $domain,slow] - 20.0} continue
+    lappend pins   [$leaf getName]/A
+    lappend groups $registers
+    lappend early_log [list $domain [$leaf getName] [llength $registers] [dict get $mean slow] [dict get $mean fast]]
+  }
+  if {[llength $pins]} {
+    grow_branch_trunks early_$domain $pins $groups \
+      [dict get $means $domain,slow] [dict get $means $domain,fast] $branch_cells
+  }
+}
+foreach entry $early_log {
+  puts [format "early branch %-9s %-40s %3d registers at %6.1f %6.1f ps" {*}$entry]
 }
 
 # ---------------------------------------------------------------- macro clocks
@@ -640,10 +903,6 @@ proc macro_pin_of {gate} {
   }
 }
 
-proc pin_arrival {pin_name} {
-  dict get [lindex [dict values [clock_arrivals [get_pins $pin_name]]] 0]
-}
-
 proc macro_mean {domain} {
   sta::worst_slack_cmd max
   set sums {slow 0.0 fast 0.0}
@@ -711,48 +970,61 @@ foreach domain {clk_half clk_qtr} {
 }
 
 # ---------------------------------------------------------------- gearbox slot clocks
-# The gearbox's slot registers hang on gated clk_core subtrees, whose
-# gates sit low in the tree, and the subport registers of clk_half that
-# capture them sit at the late end of clk_half: on run main15's tree they
-# met 35 ps apart at FF and 64 ps at SS on average, and up to 91 ps at FF,
+# The gearbox's slot registers hang on gated clk_core subtrees, whose gates
+# sit on the shallow tree that the tree builder gives clk_core's gates, and
+# the clk_half subport registers that capture them sit later: on run
+# main15's first tree they met 35 ps apart at FF on average and up to 91 ps,
 # and hold repair put some 7,000 buffers on those crossings along the east
-# edge, which global routing could not carry. Each slot clock gate gets the
-# same trunk until the slot registers' mean arrival meets the subport
-# registers' at both corners.
-proc group_mean {registers} {
-  sta::worst_slack_cmd max
-  set sums {slow 0.0 fast 0.0}
-  foreach register $registers {
-    dict for {corner time} [pin_arrival [$register getName]/CLK] {
-      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+# edge, which global routing could not carry. Each slot clock gate gets a
+# trunk of its own, of LVT buffers, whose delay grows from FF to SS in about
+# the ratio of the subport registers' arrivals, until the mean arrival of
+# its registers meets the subport registers' mean at both corners, and no
+# later than that mean at SS: a later slot clock serves no hold and adds to
+# clk_core's insertion. One trunk for all gates (run main15) left the gates'
+# means 33 ps apart at SS, and the latest of them set clk_core's insertion.
+proc gate_registers {gate} {
+  set found {}
+  set waiting [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend found $inst
+      } elseif {[string match BUF* $master]} {
+        lappend waiting [[$inst findITerm Y] getNet]
+      }
     }
   }
-  dict map {corner sum} $sums {expr {$sum / [llength $registers]}}
+  return $found
 }
 
-set slot_gates     {}
-set slot_registers {}
-set subport_registers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match {u_reader.u_gearbox.g_stream*.u_gate.u_cell} $name]} {
-    lappend slot_gates "$name/CLK"
-  } elseif {[string match {u_reader.u_gearbox.g_stream*slot_q*} $name]} {
-    lappend slot_registers $inst
-  } elseif {[string match {u_reader.u_gearbox.g_subport*data_q*} $name]} {
-    lappend subport_registers $inst
-  }
+proc group_mean {registers} {
+  sta::worst_slack_cmd max
+  arrival_mean $registers
 }
-if {![llength $slot_gates] || ![llength $slot_registers] || ![llength $subport_registers]} {
-  error "gearbox slot clocks: [llength $slot_gates] gates, [llength $slot_registers] slot and [llength $subport_registers] subport registers"
+
+foreach gate $slot_gates {
+  set gate_registers($gate) [gate_registers $gate]
+  if {![llength $gate_registers($gate)]} {
+    error "slot clock gate [$gate getName] drives no register"
+  }
 }
 set subport_mean [group_mean $subport_registers]
 set slot_before  [group_mean $slot_registers]
-grow_trunk slot $slot_gates [list group_mean $slot_registers] \
-  [dict get $subport_mean slow] [dict get $subport_mean fast] 1e9 1
-set slot_after   [group_mean $slot_registers]
+set target_slow  [dict get $subport_mean slow]
+set target_fast  [dict get $subport_mean fast]
+set slot_buffers [grow_branch_trunks slot [lmap gate $slot_gates {string cat [$gate getName] /CLK}] \
+  [lmap gate $slot_gates {set gate_registers($gate)}] $target_slow $target_fast $branch_cells $target_slow]
+set slot_after [group_mean $slot_registers]
+set gate_means [lmap gate $slot_gates {arrival_mean $gate_registers($gate)}]
 set slot_log [list [dict get $subport_mean slow] [dict get $subport_mean fast] \
   [dict get $slot_before slow] [dict get $slot_before fast] [dict get $slot_after slow] [dict get $slot_after fast]]
+set gate_spread [list $slot_buffers \
+  [tcl::mathfunc::min {*}[lmap m $gate_means {dict get $m slow}]] [tcl::mathfunc::max {*}[lmap m $gate_means {dict get $m slow}]] \
+  [tcl::mathfunc::min {*}[lmap m $gate_means {dict get $m fast}]] [tcl::mathfunc::max {*}[lmap m $gate_means {dict get $m fast}]]]
 
 # ---------------------------------------------------------------- legalize
 detailed_placement
@@ -771,6 +1043,7 @@ foreach entry $scan_log {
 }
 puts $report "\nGearbox slot registers against the subport registers (mean, SS late and FF early, ps)"
 puts $report [format "  subport %6.1f %6.1f  slot before %6.1f %6.1f  slot after %6.1f %6.1f" {*}$slot_log]
+puts $report [format "  %d trunk buffers; gate means after, SS %6.1f to %6.1f, FF %6.1f to %6.1f" {*}$gate_spread]
 puts $report "\nMacro clock lead over the interface registers (SS late, FF early, ps)"
 foreach entry $tap_log {
   puts $report [format "  %-48s %-9s %6.1f %6.1f" {*}$entry]
