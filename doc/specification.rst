@@ -710,17 +710,34 @@ The trees are built by the stages listed below.
    * - Tree stage
      - One register tree per domain of SLVT BUFx16f buffers, with clusters of
        up to 30 registers within 80 um and a buffer every 60 um, driven by a
-       BUFx16f beside its multiplexer. A trunk of LVT and RVT buffers ahead
+       BUFx16f beside its multiplexer. On the way from that driver to the
+       H-tree roots, of two buffers within 20 um, the first driving only the
+       second, the second is taken out. A divided register more than 60 um
+       from its leaf buffer gets a BUFx4f leaf of its own, driven from the
+       nearest inner buffer of its tree. A trunk of LVT and RVT buffers ahead
        of a tree delays it.
-     - The trunks set the clk_core mean arrival to the latest divided clock's
-       as far as the 350 ps limit allows, and the divided means to clk_core's
-       where they are earlier, measured at SS and FF.
+     - The core trunk sets the mean arrival of the clk_core registers (the
+       slot registers aside) late enough that the latest divided register
+       comes within 70 ps of the earliest clk_core register at SS, and no
+       later than the latest divided clock's mean. The divided means are set
+       to clk_core's where they are earlier, measured at SS and FF. The
+       clk_core tree alone arrives at SS later than the 350 ps limit, which
+       therefore sets no trunk.
+   * - Early divided branches
+     - A divided leaf whose registers' mean arrival lies more than 20 ps under
+       its domain's mean at SS gets a trunk of LVT BUFx4 and BUFx2 buffers of
+       its own.
+     - Its registers meet the domain's mean at SS and FF, which keeps the
+       divided domains' skew and the crossing skew within their limits.
    * - Gearbox slot clocks
-     - Each gated slot clock subtree of the gearbox gets the same trunk of LVT
-       and RVT buffers ahead of its clock gate.
-     - The slot registers, on the clk_core side of the gearbox crossing, meet
-       the mean arrival of the clk_half subport registers that capture them,
-       at SS and FF, so that hold needs no buffers on those crossings.
+     - Each gated slot clock subtree of the gearbox gets a trunk of LVT BUFx4
+       and BUFx2 buffers of its own ahead of its clock gate.
+     - The mean arrival of each gate's slot registers, on the clk_core side
+       of the gearbox crossing, meets the mean arrival of the clk_half
+       subport registers that capture them at SS and FF, and comes no later
+       than 6 ps under it at SS, so that hold needs few buffers on those
+       crossings and the slot registers, clk_core's latest, set no more of
+       its insertion and skew than that.
    * - Macro trees
      - The bank and queue clock gates (LVT ICGx4) of each domain are taken off
        the register tree and get a tree of their own, hung on the domain's

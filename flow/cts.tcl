@@ -978,10 +978,14 @@ foreach domain {clk_half clk_qtr} {
 # edge, which global routing could not carry. Each slot clock gate gets a
 # trunk of its own, of LVT buffers, whose delay grows from FF to SS in about
 # the ratio of the subport registers' arrivals, until the mean arrival of
-# its registers meets the subport registers' mean at both corners, and no
-# later than that mean at SS: a later slot clock serves no hold and adds to
-# clk_core's insertion. One trunk for all gates (run main15) left the gates'
-# means 33 ps apart at SS, and the latest of them set clk_core's insertion.
+# its registers meets the subport registers' mean at both corners, and
+# comes no later than 6 ps under that mean at SS. The slot registers are
+# clk_core's latest, so a later slot clock adds to clk_core's insertion and
+# skew; on run main15's placement, without the 6 ps, they reached 406.0 ps
+# at SS in the tree stage's clock report, and the 6 ps cost about 3 ps of
+# hold at FF on the crossing. One trunk for all gates (run main15) left the
+# gates' means 33 ps apart at SS, and the latest of them set clk_core's
+# insertion.
 proc gate_registers {gate} {
   set found {}
   set waiting [list [[$gate findITerm GCLK] getNet]]
@@ -1017,7 +1021,7 @@ set slot_before  [group_mean $slot_registers]
 set target_slow  [dict get $subport_mean slow]
 set target_fast  [dict get $subport_mean fast]
 set slot_buffers [grow_branch_trunks slot [lmap gate $slot_gates {string cat [$gate getName] /CLK}] \
-  [lmap gate $slot_gates {set gate_registers($gate)}] $target_slow $target_fast $branch_cells $target_slow]
+  [lmap gate $slot_gates {set gate_registers($gate)}] $target_slow $target_fast $branch_cells [expr {$target_slow - 6.0}]]
 set slot_after [group_mean $slot_registers]
 set gate_means [lmap gate $slot_gates {arrival_mean $gate_registers($gate)}]
 set slot_log [list [dict get $subport_mean slow] [dict get $subport_mean fast] \
