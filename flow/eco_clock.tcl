@@ -67,7 +67,10 @@ proc slow_clock_pins {ceiling} {
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) / [sta::unit_scale time]}]
     if {$slew > $ceiling} {
-      dict lappend pins [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+      # The database's name, which escapes the brackets of a gated leaf's
+      # net (clknet_leaf_2_u_reader.u_gearbox.g_subport\[3\].beat_clk).
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict lappend pins [$net getName] [list [get_full_name $pin] $slew]
     }
   }
   return $pins
