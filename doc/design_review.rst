@@ -119,10 +119,12 @@ The findings of the first review are listed below.
        14,500 cells, and scan hold repair about 3,000 more, so the estimate of
        46,000 cells was low.
      - Moderate
-     - The bank and queue clock pins get a tree of their own per domain,
-       45 ps ahead of their interface registers at FF (about 85 ps at SS),
-       which meets the 50 ps macro hold without buffers. The estimate now
-       includes scan hold repair and the prefetch buffers.
+     - The bank and queue clock pins get a tree of their own per domain.
+       On clk_core they are 45 ps ahead of their interface registers at FF
+       (about 85 ps at SS), which meets the 50 ps macro hold without
+       buffers; the clk_half queue read pins lead by 12 to 19 ps at FF, and
+       their inputs are left to hold repair. The estimate now includes scan
+       hold repair and the prefetch buffers.
      - Cell counts after synthesis and routing in the run table, hold at FF
        in the sign-off run
    * - R12

@@ -742,9 +742,12 @@ The trees are built by the stages listed below.
      - The bank and queue clock gates (LVT ICGx4) of each domain are taken off
        the register tree and get a tree of their own, hung on the domain's
        multiplexer, with a trunk from the same buffer set.
-     - The macro clock pins arrive 45 ps at FF, about 85 ps at SS, ahead of
-       the mean of their interface registers, which meets the macros' 50 ps
-       hold on every input without hold buffers.
+     - The clk_core macro clock pins arrive 45 ps at FF, about 85 ps at SS,
+       ahead of the mean of their interface registers on the domain's
+       average, which meets the macros' 50 ps hold without hold buffers.
+       The clk_half queue read clock pins' tree is as long as the register
+       tree it leads, and no trunk makes it earlier: they lead by 12 to 19
+       ps at FF, and their inputs are left to hold repair.
    * - Clock leaf twins, after routing
      - A leaf net whose far clock pins come within 90% of the 60 ps slew limit
        at TT gets a second leaf buffer for the half of its loads that lies

@@ -331,3 +331,18 @@ where the run reached the stage that measures them.
        ECO's route pass (nine) and in the final round's (eight)
      - 138,714 at synthesis, 144,006 placed, 175,463 routed, 180,586
        final, 48,115
+   * - main16
+     - run main15's synthesis and placement (RTL 926eab4), tree stage of
+       commit e47a3ba, flow of commit 9851eb1
+     - final database and GDS (runs/main16.rst)
+     - -44.8 after the tree repair; -58.6 at global route; -51.2 clk_core
+       routed, extracted; +2.6 after the ECO's swaps; +1.3 after its route
+       pass and the swaps; +5.4 after the skew stage; +1.8 final
+     - -16,324.7 after the tree repair; -24,856.1 at global route;
+       -7,044.7 routed; 0.0 final
+     - +6.2 at SS after the tree repair; -24.3 at FF after the ECO's route
+       pass and the swaps; +12.6 at SS and -3.6 at FF final, func mode
+     - none, after five extra iterations
+     - 0 violations in detailed routing (six iterations), in the ECO's
+       route pass (six) and in the final round's (nine)
+     - 170,259 final, 48,115

@@ -12,26 +12,23 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Final layout of run main15: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main15_routed.png)
+![Final layout of run main16: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main16_routed.png)
 
 ## Status
 
-**The design is not signed off.** Run main15 (runs/main15.rst) takes the
-present RTL (commit 926eab4) and the flow of commit 499c2c4 from synthesis
-to a final database and GDS with no detailed routing violation. In the
-sign-off command's timing it meets setup (+2.4 ps at SS) and hold (+1.3 ps
-at SS, +1.6 ps at FF) in both modes, and slew and capacitance at every
-corner; LVS, DRC, power, IR drop and the structure, routing and placement
-checks pass. The project's clock report fails four clock targets, all
-from the spread of clk_core at SS: the gearbox slot registers, which the
-tree stage delays to the clk_half subport registers that capture them,
-are clk_core's latest (insertion 451.1 ps, skew 122.7 ps at SS),
-clk_half's insertion is 448.0 ps at SS, and 3,249 crossing register pairs
-at SS and 218 at FF exceed 80 ps of skew. The sign-off command ran on the
-final database in parts; the figures below name the part that gave them.
-The constraint audit fails clocks on port_skew at SS (a slot register 62.9
-ps from clk_core's mean, limit 50 ps) and on one clock pin at 80.15 ps at
-TT; the rtl and gate-level checks are open only on their pending rows.
+**The design is not signed off.** Run main16 (runs/main16.rst) takes run
+main15's synthesis and placement of the present RTL (commit 926eab4),
+builds the clock trees again with the tree stage of commit e47a3ba and
+runs the flow of commit 9851eb1 to a final database and GDS with no
+detailed routing violation. On that database the project's clock report
+meets every skew and crossing target and the divided clocks' insertion at
+SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps, and
+hold at FF misses by 3.6 ps in the flow's own timing. The sign-off
+command has not yet finished on run main16's final database: the rows
+below that name run main15 give the previous layout's sign-off figures,
+which do not hold for this one. Run main15's constraint audit failed
+clocks on port_skew at SS and on one clock pin at 80.15 ps at TT; the
+rtl and gate-level checks are open only on their pending rows.
 
 ## Targets and results
 
@@ -52,27 +49,27 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Receive throughput, x1, subports chosen by destination | at least 128 bytes per cycle | **105.107 to 108.763 (open, 106.437 at the bench's seed)** | test=workload_x1; runs/throughput.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | -26.0 ps at 1,078 endpoints on run main15 | main15, placed report |
-| clk_core setup at SS, routed, extracted | met | +2.4 ps on run main15's final database | main15, clock report |
+| clk_core setup at SS, routed, extracted | met | +1.8 ps on run main16's final database | main16, clock report |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +236.7 ps and +217.7 ps on run main15 | main15, placed report |
-| Hold, func mode, routed, extracted | met | +1.3 ps at SS, +1.6 ps at FF on run main15 | main15, clock report |
-| Cells | about 50,000 | **138,714 at synthesis, 180,586 in the final netlist on run main15 (open)** | main15, synthesis report and scripts/slvt_share.py |
+| Hold, func mode, routed, extracted | met | +12.6 ps at SS, **-3.6 ps at FF (TNS -7.3 ps, open)** on run main16 | main16, clock report |
+| Cells | about 50,000 | **138,714 at synthesis on run main15, 170,259 in run main16's final netlist (open)** | main15 synthesis report; main16, scripts/slvt_share.py |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 10.5% final on run main15 | main15, scripts/slvt_share.py |
+| SLVT share | at most 25% of cells | 9.7% final on run main16 | main16, scripts/slvt_share.py |
 | Starting utilization | 48% | 48.8% on run main15 (60.9% final) | main15, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
 | Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met on run main8 | main8, floorplan check |
-| Global routing overflow | none | none on run main15, without extra iterations | main15 |
+| Global routing overflow | none | none on run main16, after five extra iterations | main16 |
 | Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr on run main15 | main15, scan stitch report |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases on the present RTL | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles on the present RTL | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **451.1 ps clk_core (open), 448.0 ps clk_half (open)**, 368.7 ps clk_qtr on run main15 | main15, clock report |
-| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 297.9, 319.5 and 218.3 ps on run main15 | main15, clock report |
-| Skew within a domain, SS and FF | at most 80 ps | **clk_core 122.7 ps at SS (open)** and 75.6 ps at FF, clk_half 79.3 ps at SS and 76.9 ps at FF, clk_qtr 4.1 ps on run main15 | main15, clock report |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | **3,249 pairs over 80 ps at SS, worst -115.6 ps (clk_half to clk_core), and 218 at FF, worst -91.8 ps, of 28,308 pairs, on run main15 (open)** | main15, clock report |
-| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | **62.9 ps at SS on clk_core against 50 ps, 2 of 1,075 port registers, in the constraint audit (open)**; the project's clock report, whose set leaves them out, read 45.5 ps at SS and 25.8 ps at FF, on run main15 | main15, constraint audit and clock report |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **415.0 ps clk_core (open)**, 418.6 ps clk_half, 367.3 ps clk_qtr on run main16 | main16, clock report |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 281.9, 302.6 and 217.3 ps on run main16 | main16, clock report |
+| Skew within a domain, SS and FF | at most 80 ps | clk_core 77.1 ps at SS and 58.6 ps at FF, clk_half 63.4 and 60.1 ps, clk_qtr 4.9 ps on run main16 | main16, clock report |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | every one of the 28,308 pairs within 72.2 ps at SS and 72.1 ps at FF on run main16 | main16, clock report |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 33.5 ps at SS and 25.8 ps at FF on run main16; **the constraint audit has not run on run main16 (open)** and read 62.9 ps at SS on clk_core, 2 of 1,075 port registers, on run main15 | main16, clock report; main15, constraint audit |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | met: setup +2.4 ps in func mode at SS, hold +1.3 ps at SS, +6.0 ps at TT and +1.6 ps at FF, both modes, on run main15 | main15, sign-off timing part |
 | Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3109 ns at worst against 0.32 ns, on run main15 | main15, sign-off timing part |
-| Clock pin slew at TT | 60 ps (clocks check) | **1 of 25,287 register clock pins over 60 ps, 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 (open)** | main15, constraint audit |
+| Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main16 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main15 (107 of 532 windows) | main15, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main15 | main15, sign-off parts |
 | Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 212.1 mW on run main15 | main15, sign-off power part |
@@ -95,40 +92,32 @@ command fails stands in `signoff/pending`.
   command's coverage, mutant and gate-level checks cannot start, each
   needing every bench run to pass.
 - The block has 138,714 cells at synthesis on run main15, 2.8 times the
-  planned 50,000, and 180,586 in its final netlist; the tree stage's
-  repair passes added 29,739, most of them hold buffers. In run main3's
+  planned 50,000, and run main16's final netlist has 170,259; its tree
+  stage's repair passes added 21,882, most of them hold buffers. In run main3's
   synthesis the gearbox (41,213 cells) and the rest of the reader (about
   50,700) held most of it, against 22,000 planned.
-- The clk_core tree at SS on run main15: the tree stage delays the
-  gearbox slot registers to the clk_half subport registers that capture
-  them, so that those crossings need no hold buffers (without it, run
-  main15's first tree put 7,474 hold buffers there and global routing
-  overflowed; runs/main15.rst, section 3). They are then clk_core's latest
-  registers, and insertion is 451.1 ps against 350 ps, skew 122.7 ps
-  against 80 ps, while the FF figures (297.9 and 75.6 ps) meet both. The
-  skew stage's floor, which would delay the 14,046 registers more than 76
-  ps under the latest, is out of its reach at about 4 s a swap step and is
-  left out (runs/main15.rst, section 6). The targets were derived for a
-  core of about 25,900 um2, where this one is 48,115 um2.
-- clk_half insertion at SS is 448.0 ps against 420 ps on run main15. The
-  divider path costs about 121 ps at SS, and the tree stage puts
-  clk_half's mean after clk_core's.
-- Crossing register pairs: 3,249 pairs at SS and 218 at FF, of 28,308,
-  exceed 80 ps of skew on run main15, the worst being clk_half registers
-  launching into clk_core registers that arrive up to 115.6 ps earlier at
-  SS (91.8 ps at FF). Setup and hold are met on every such pair in the
-  flow's timing.
-- port_skew at SS in the constraint audit: 2 of 1,075 clk_core port
-  registers are more than 50 ps from the clock's mean, worst 62.9 ps, a
-  gearbox slot register that is a port register through its scan input
-  and that the tree stage delays with the other slot registers. The
-  project's clock report, whose set of port registers leaves it out, read
-  45.5 ps at worst.
-- Clock pin slew at TT: one register clock pin at 80.1 ps against 60 ps
-  on run main15, on a clk_half leaf twin net of 15 loads
-  (clknet_leaf_19_half_clk_regs_twin), at u_clocks.half_rst's clock pin in
-  the constraint audit (80.15 ps); the twin stage measured its nets before the final round's route pass, which
-  gave every net new wires.
+- clk_core insertion at SS is 415.0 ps against 350 ps on run main16
+  (281.9 ps at FF). Its latest registers are the gearbox slot registers,
+  whose clock trunks set them just under the mean arrival of the clk_half
+  subport registers that capture them, so that those crossings need few
+  hold buffers (without any trunk, run main15's first tree put 7,474 hold
+  buffers there and global routing overflowed; runs/main15.rst, section
+  3). The slot registers follow clk_half, whose tree carries the divider
+  path of about 121 ps at SS. The tree stage's clock report on the same
+  placement read 401.8 ps; routing made the slot and the other clk_core
+  registers about 13 ps later (runs/main16.rst, sections 2 and 5). The
+  targets were derived for a core of about 25,900 um2, where this one is
+  48,115 um2.
+- Hold at FF misses by 3.6 ps (TNS -7.3 ps) in the flow's timing of run
+  main16's final block, after the hold raise stage took it from -6.3 ps.
+- The sign-off command's clocks check (port_skew and clock pin slew) has
+  not run on run main16's final database; on run main15's it took 2 h 43
+  min alone with three jobs, and failed port_skew at SS (a slot register
+  62.9 ps from clk_core's mean, where run main16's tree holds the slot
+  gates' means within 26 ps under the subport mean) and one clock pin at
+  80.15 ps at TT (u_clocks.half_rst, which run main16's tree gives a leaf
+  of its own). Their pending rows keep run main15's figures until the
+  check runs.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
@@ -207,7 +196,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers, no M1 rail run over 5.4 um without a via | a bank flipped to R0; the grid with the core straps stopped at the 2 um macro halo (a 27 um VSS rail run) |
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
-| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item (which passed on run main11's final database) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item; on run main16's final database every target passes at FF, and at SS every one but clk_core's insertion (415.0 ps) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
 | `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main15 (3,502 shift cycles) and of run main8 (3,498), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 `scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
