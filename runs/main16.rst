@@ -199,5 +199,38 @@ latest registers are the slot registers: on the skew stage's block they
 arrived at 406.7 to 446.3 ps late at SS, and the other clk_core registers
 at 362.9 to 425.1 ps, both about 13 ps later than the tree stage's
 estimate. Hold at FF misses by 3.6 ps on the flow's own timing of the
-final block. The sign-off command's parts on this database were started
+final block, at u_reader.u_gearbox.valid_q[0] and valid_q[1]: clk_core
+registers present_valid of read streams 0 and 1 launch into them, and
+their clock leaf, clkbuf_leaf_17_half_clk_regs, takes 102 ps at FF. A
+second round of the hold raise stage, tried on the final block and not
+kept, listed 8 cells and kept 3: the launch register and the two buffers
+behind it lie on paths that then missed setup at SS by up to 37.0 ps, so
+it gave them back and hold stayed at -3.6 ps. Those two endpoints need a
+hold buffer, which means a route pass. The sign-off command's parts on this database were started
 after the clock report; their figures are not in this record yet.
+
+6 Sign-off parts
+================
+
+The sign-off command ran on the final database in parts, side by side,
+each with ``--record`` (timing with four jobs, drc with two):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1626 s   (107 of 532 windows)
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed          (slew 0.3172 ns at worst, FF)
+   FAIL  slack        34 of 36 items passed, 1978 s
+         fail hold/func/FF: -0.003637 ns, present_valid of read stream 1 to
+              u_reader.u_gearbox.valid_q[1]/D; 2 of 52257 endpoints miss
+         fail hold/shift/FF: -0.004037 ns, the same path; 5 of 77655 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  structure, equiv, crossings, placement, grid, lvs, macros
+
+Setup in func mode reads +1.8 ps at SS, +157.4 ps at TT and +215.9 ps at
+FF; hold +12.6 ps at SS and +7.0 ps at TT in both modes. The drc part's
+record check gave no figure (ERROR, as on run main15). The constraint
+audit (whose clocks check alone took 9,778 s on run main15's database),
+power, IR drop and the rtl and gate-level checks were not run on this
+database in this session; routing had not finished when this record was
+written.

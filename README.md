@@ -22,13 +22,16 @@ builds the clock trees again with the tree stage of commit e47a3ba and
 runs the flow of commit 9851eb1 to a final database and GDS with no
 detailed routing violation. On that database the project's clock report
 meets every skew and crossing target and the divided clocks' insertion at
-SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps, and
-hold at FF misses by 3.6 ps in the flow's own timing. The sign-off
-command has not yet finished on run main16's final database: the rows
-below that name run main15 give the previous layout's sign-off figures,
+SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps. The
+sign-off command ran on run main16's final database in parts: LVS, DRC,
+structure, equivalence, crossings, placement, grid, macros, parasitics,
+corners and electrical pass (routing had not finished), setup is met (+1.8 ps at SS), and hold at
+FF misses by 3.6 ps in func mode and 4.0 ps in shift mode on two gearbox
+registers (both in `signoff/pending`). The constraint audit, power, IR
+drop, routing and the rtl and gate-level checks have not run on it; the
+rows below that name run main15 give the previous layout's figures,
 which do not hold for this one. Run main15's constraint audit failed
-clocks on port_skew at SS and on one clock pin at 80.15 ps at TT; the
-rtl and gate-level checks are open only on their pending rows.
+clocks on port_skew at SS and on one clock pin at 80.15 ps at TT.
 
 ## Targets and results
 
@@ -67,11 +70,11 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Skew within a domain, SS and FF | at most 80 ps | clk_core 77.1 ps at SS and 58.6 ps at FF, clk_half 63.4 and 60.1 ps, clk_qtr 4.9 ps on run main16 | main16, clock report |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | every one of the 28,308 pairs within 72.2 ps at SS and 72.1 ps at FF on run main16 | main16, clock report |
 | Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 33.5 ps at SS and 25.8 ps at FF on run main16; **the constraint audit has not run on run main16 (open)** and read 62.9 ps at SS on clk_core, 2 of 1,075 port registers, on run main15 | main16, clock report; main15, constraint audit |
-| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | met: setup +2.4 ps in func mode at SS, hold +1.3 ps at SS, +6.0 ps at TT and +1.6 ps at FF, both modes, on run main15 | main15, sign-off timing part |
-| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3109 ns at worst against 0.32 ns, on run main15 | main15, sign-off timing part |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | setup +1.8 ps in func mode at SS; hold +12.6 ps at SS and +7.0 ps at TT, **-3.6 ps at FF in func mode (2 of 52,257 endpoints) and -4.0 ps in shift mode (5 of 77,655), open**, on run main16 | main16, sign-off timing part |
+| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3172 ns at worst against 0.32 ns, on run main16 | main16, sign-off timing part |
 | Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main16 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
-| DRC | no class of error beyond a stock block's | none of the deck's own rules on run main15 (107 of 532 windows) | main15, sign-off drc part |
-| LVS, routing, placement, equivalence, crossings, structure, grid, macros | pass | pass on run main15 | main15, sign-off parts |
+| DRC | no class of error beyond a stock block's | none of the deck's own rules on run main16 (107 of 532 windows) | main16, sign-off drc part |
+| LVS, placement, equivalence, crossings, structure, grid, macros, parasitics, corners | pass | pass on run main16; routing had not finished when this was written | main16, sign-off parts |
 | Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 212.1 mW on run main15 | main15, sign-off power part |
 
 ## Open items
@@ -108,8 +111,13 @@ command fails stands in `signoff/pending`.
   registers about 13 ps later (runs/main16.rst, sections 2 and 5). The
   targets were derived for a core of about 25,900 um2, where this one is
   48,115 um2.
-- Hold at FF misses by 3.6 ps (TNS -7.3 ps) in the flow's timing of run
-  main16's final block, after the hold raise stage took it from -6.3 ps.
+- Hold at FF misses by 3.6 ps in func mode and 4.0 ps in shift mode in
+  the sign-off timing of run main16, at u_reader.u_gearbox.valid_q[0]
+  and valid_q[1], launched from the read streams' present_valid. The hold
+  raise stage took the flow's figure from -6.3 to -3.6 ps; the cells left
+  on those paths also lie on setup paths at SS with no slack for a raise
+  (runs/main16.rst, section 5), so the two endpoints need a hold buffer
+  and a route pass.
 - The sign-off command's clocks check (port_skew and clock pin slew) has
   not run on run main16's final database; on run main15's it took 2 h 43
   min alone with three jobs, and failed port_skew at SS (a slot register
