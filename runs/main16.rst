@@ -231,6 +231,10 @@ Setup in func mode reads +1.8 ps at SS, +157.4 ps at TT and +215.9 ps at
 FF; hold +12.6 ps at SS and +7.0 ps at TT in both modes. The drc part's
 record check gave no figure (ERROR, as on run main15). The constraint
 audit (whose clocks check alone took 9,778 s on run main15's database),
-power, IR drop and the rtl and gate-level checks were not run on this
-database in this session; routing had not finished when this record was
-written.
+and the rtl and gate-level checks were not run on this database in this
+session. The structure part then passed routing (6 of 6 items, 2,895 s),
+and the power part passed power (210.85 mW) and IR drop (VDD 2.30%, 16.1
+mV; VSS 2.07%, 14.5 mV). The timing part went on to a constraint audit
+session of its own after its checks, which had not ended when this
+record was written, so runs/signoff.csv holds run main16's area, wire
+and power figures and still run main15's timing figures.

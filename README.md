@@ -24,11 +24,11 @@ detailed routing violation. On that database the project's clock report
 meets every skew and crossing target and the divided clocks' insertion at
 SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps. The
 sign-off command ran on run main16's final database in parts: LVS, DRC,
-structure, equivalence, crossings, placement, grid, macros, parasitics,
-corners and electrical pass (routing had not finished), setup is met (+1.8 ps at SS), and hold at
+structure, equivalence, crossings, placement, grid, macros, routing,
+parasitics, corners, electrical, power and IR drop pass, setup is met (+1.8 ps at SS), and hold at
 FF misses by 3.6 ps in func mode and 4.0 ps in shift mode on two gearbox
-registers (both in `signoff/pending`). The constraint audit, power, IR
-drop, routing and the rtl and gate-level checks have not run on it; the
+registers (both in `signoff/pending`). The constraint audit and the rtl
+and gate-level checks have not run on it; the
 rows below that name run main15 give the previous layout's figures,
 which do not hold for this one. Run main15's constraint audit failed
 clocks on port_skew at SS and on one clock pin at 80.15 ps at TT.
@@ -74,8 +74,8 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3172 ns at worst against 0.32 ns, on run main16 | main16, sign-off timing part |
 | Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main16 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main16 (107 of 532 windows) | main16, sign-off drc part |
-| LVS, placement, equivalence, crossings, structure, grid, macros, parasitics, corners | pass | pass on run main16; routing had not finished when this was written | main16, sign-off parts |
-| Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 212.1 mW on run main15 | main15, sign-off power part |
+| LVS, routing, placement, equivalence, crossings, structure, grid, macros, parasitics, corners | pass | pass on run main16 | main16, sign-off parts |
+| Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 210.9 mW on run main16 | main16, sign-off power part |
 
 ## Open items
 
@@ -135,11 +135,11 @@ command fails stands in `signoff/pending`.
   test=workload_x1, on the synthesized and the final netlist (106.437
   bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
-  `--record` wrote on run main15's final database (cell, core and die
-  area, synthesized cells, wire length, setup and hold slack, period and
-  power). The constraint audit ran as a part of its own (2 h 22 min
-  with three jobs), so no whole run has yet compared a run's figures with
-  the file.
+  `--record` wrote: cell, core and die area, wire length and power from
+  run main16's final database; setup and hold slack and the other timing
+  figures still from run main15's, since run main16's timing part had
+  not ended when this was written. No whole run has yet compared a run's
+  figures with the file.
 
 ## Flow
 
