@@ -25,12 +25,13 @@ meets every skew and crossing target and the divided clocks' insertion at
 SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps. The
 sign-off command ran on run main16's final database in parts: LVS, DRC,
 structure, equivalence, crossings, placement, grid, macros, routing,
-parasitics, corners, electrical, power and IR drop pass, setup is met (+1.8 ps at SS), and hold at
-FF misses by 3.6 ps in func mode and 4.0 ps in shift mode on two gearbox
-registers (both in `signoff/pending`). The constraint audit and the rtl
-and gate-level checks have not run on it; the
-rows below that name run main15 give the previous layout's figures,
-which do not hold for this one. Run main15's constraint audit failed
+parasitics, corners, electrical, power and IR drop pass, and setup is met
+(+1.8 ps at SS). Hold at FF misses by 3.6 ps in func mode (2 endpoints)
+and 4.0 ps in shift mode (5), at the gearbox's valid_q registers; both
+items stand in `signoff/pending`. The constraint audit and the rtl and
+gate-level checks have not run on it; the rows below that name run
+main15 give the previous layout's figures, which do not hold for this
+one. Run main15's constraint audit failed
 clocks on port_skew at SS and on one clock pin at 80.15 ps at TT.
 
 ## Targets and results
