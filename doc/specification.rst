@@ -762,6 +762,18 @@ The trees are built by the stages listed below.
        at most 500 lie there at that corner; a wider spread is left as the
        tree stage made it. A swap that breaks hold in func mode at FF or in
        shift mode at FF or SS is given back.
+   * - Slot clock trim, after routing
+     - The gearbox slot gates' trunk buffers take their SLVT twin, which
+       keeps footprint and wires. A gate whose latest slot register still
+       arrives later than 403.5 ps at SS (midway between early and late)
+       loses the trunk buffer that drives it, unless its registers would
+       then launch a path under -10 ps of hold slack at FF in either mode.
+       Each data pin under 3 ps of hold slack at FF in either mode then gets
+       LVT BUFx2 delay buffers of its own, and the block is routed again.
+     - The slot registers, clk_core's latest, within 403.5 ps at SS on the
+       routed block, which routing makes some 13 ps later than the tree
+       stage's estimate, with hold met at FF on the scan hops and crossings
+       that the earlier slot clocks shorten.
 
 The register clock gates are SLVT ICGx4, since each drives 128 to 512
 flip-flops. The divided clocks carry the divider's clock-to-output delay, so

@@ -187,11 +187,23 @@ $(eval $(call back_end_stage,5_13_hold_list,flow/eco_hold.tcl,$(HOLD_INPUTS),HOL
 $(eval $(call back_end_stage,5_13_hold_slow,flow/eco_hold.tcl,$(HOLD_INPUTS) $(RESULTS)/5_13_hold_list.odb,HOLD_PASS=slow))
 $(eval $(call back_end_stage,5_13_hold,flow/eco_hold.tcl,$(HOLD_INPUTS) $(RESULTS)/5_13_hold_slow.odb,HOLD_PASS=fast))
 
-final-eco: $(RESULTS)/5_13_hold.odb
+# Slot clock trim and last hold buffers (flow/eco_trim.tcl): SLVT trunks
+# and, where the ceiling asks and hold at FF allows, one trunk buffer less
+# ahead of each late gearbox slot gate; delay buffers at the data pins that
+# miss hold at FF in either mode; then a route pass that routes the changed
+# nets globally and the whole block afresh.
+TRIM_INPUTS      := flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_13_hold.odb $(RESULTS)/5_12_swap_slow.odb
+$(eval $(call back_end_stage,5_14_trim_slow,flow/eco_trim.tcl,$(TRIM_INPUTS) $(FUNC_SDC),TRIM_PASS=slow))
+$(eval $(call back_end_stage,5_14_trim_fast,flow/eco_trim.tcl,$(TRIM_INPUTS) $(RESULTS)/5_14_trim_slow.odb $(FUNC_SDC),TRIM_PASS=fast))
+$(eval $(call back_end_stage,5_14_trim_shift,flow/eco_trim.tcl,$(TRIM_INPUTS) $(RESULTS)/5_14_trim_fast.odb $(SHIFT_SDC),TRIM_PASS=shift))
+$(eval $(call back_end_stage,5_14_trim_apply,flow/eco_trim.tcl,$(TRIM_INPUTS) $(RESULTS)/5_14_trim_shift.odb $(FUNC_SDC),TRIM_PASS=apply))
+$(eval $(call back_end_stage,5_14_trim,flow/eco_trim.tcl,flow/corner.tcl flow/eco_nets.tcl $(RESULTS)/5_14_trim_apply.odb $(FUNC_SDC),TRIM_PASS=route))
+
+final-eco: $(RESULTS)/5_14_trim.odb
 
 # ---------------------------------------------------------------- final views
 # One session writes the database, DEF, netlist, GDS and picture.
-$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_13_hold.odb))
+$(eval $(call back_end_stage,6_final,flow/finish.tcl,$(RESULTS)/5_14_trim.odb))
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 

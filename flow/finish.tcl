@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_design $results_dir/5_13_hold.odb
+load_design $results_dir/5_14_trim.odb
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- fill

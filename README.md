@@ -159,10 +159,13 @@ corner, and are listed below in order.
 | Final resize round (`results/5_11_resize`) | flow/eco_resize.tcl | Sizing for setup at SS with a 5 ps margin, slew splits, hold buffers for the pins that miss hold at FF or at SS, then a route pass of the whole block afresh |
 | Threshold swaps (`results/5_12_swap`) | flow/eco_swap.tcl | As after the ECO's route pass, on the final round's block |
 | Hold raises (`results/5_13_hold`) | flow/eco_hold.tcl | Every cell of a path within 1 ps of a hold miss at FF, launch register included, one threshold voltage up, kept where setup at SS keeps 20 ps |
+| Slot clock trim (`results/5_14_trim`) | flow/eco_trim.tcl | SLVT twins for the gearbox slot gates' trunk buffers; the trunk buffer that drives a gate whose latest register still arrives after 403.5 ps at SS is taken out, unless a path from its registers would fall under -10 ps of hold at FF; LVT BUFx2 delay buffers at each data pin under 3 ps of hold at FF in either mode; then a route pass of the changed nets globally and of the whole block afresh |
 | Final stage (`results/6_final`) | flow/finish.tcl | Fill, final database, DEF, netlist, GDS and picture |
 
-Each route pass is followed by stages that change only threshold
-voltages, which keep every wire. `make eco-resize` keeps two
+The ECO's and the final resize round's route passes are followed by
+stages that change only threshold voltages, which keep every wire; the
+slot clock trim's route pass is the last before the final stage.
+`make eco-resize` keeps two
 sizing rounds on the swapped block with route passes around kept wires,
 which the final stage does not take; they ran at commit 59cf5ea on run
 main8 (runs/main8.rst, sections 7 and 8).
@@ -258,7 +261,7 @@ The make targets are listed below.
 | `make global_place` | Global placement and its checks of constraints, macros and supplies in both modes |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees and their repair, routing (global routing with the rail V1 arrays cut to one cut before pin access, then detailed routing in a session of its own), the ECO stages to the threshold swaps after its route pass (`results/5_8_swap_fast.odb`), and the final database, DEF, netlist and GDS (`results/6_final.*`) |
 | `make eco-resize` | The two sizing rounds on the swapped block, each with a route pass around kept wires (`results/5_10_resize.odb`), which ran at commit 59cf5ea and are not taken by the final stage |
-| `make skew`, `make final-eco` | The skew stage (`results/5_9_skew.odb`), then the final resize round on its block with a route pass of the whole block afresh (`results/5_11_resize.odb`), threshold swaps on the rerouted block (`results/5_12_swap.odb`) and the hold raises (`results/5_13_hold.odb`), which the final stage takes |
+| `make skew`, `make final-eco` | The skew stage (`results/5_9_skew.odb`), then the final resize round on its block with a route pass of the whole block afresh (`results/5_11_resize.odb`), threshold swaps on the rerouted block (`results/5_12_swap.odb`), the hold raises (`results/5_13_hold.odb`) and the slot clock trim with its route pass (`results/5_14_trim.odb`), which the final stage takes |
 | `make views` | The hand-off views: abstract LEF, SPEF, and a timing model for SS and for FF (`results/6_final*`) |
 | `make clock-report` | Insertion delay, skew and the crossing-pair skew tables at SS and FF |
 | `make signoff` | The whole chain to GDS, then `signoff run signoff/kimzeyite_ing.toml --record`, the views and the project's own checks |
