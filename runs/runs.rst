@@ -346,3 +346,14 @@ where the run reached the stage that measures them.
      - 0 violations in detailed routing (six iterations), in the ECO's
        route pass (six) and in the final round's (nine)
      - 170,259 final, 48,115
+   * - main17
+     - run main16's blocks to the hold raise stage (RTL 926eab4), slot
+       clock trim stage and flow of commit 0d8232d
+     - final database and GDS (runs/main17.rst)
+     - +3.2 final clk_core (clock report)
+     - 0.0 final
+     - +15.8 at SS and +1.2 at FF final, func mode
+     - none in the trim's global routing of its 1,127 changed nets
+     - 0 violations in the trim's route pass of the whole block (six
+       iterations)
+     - 170,808 final, 48,115

@@ -12,27 +12,24 @@ behind a 32-bit AXI4-Lite slave. The block is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts through synthesis
 and the project's own OpenROAD stages after it.
 
-![Final layout of run main16: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main16_routed.png)
+![Final layout of run main17: intake and aligner west, banks in two columns of pairs, queues along the north edge, reader around the banks, gearbox east](runs/main17_routed.png)
 
 ## Status
 
-**The design is not signed off.** Run main16 (runs/main16.rst) takes run
-main15's synthesis and placement of the present RTL (commit 926eab4),
-builds the clock trees again with the tree stage of commit e47a3ba and
-runs the flow of commit 9851eb1 to a final database and GDS with no
-detailed routing violation. On that database the project's clock report
-meets every skew and crossing target and the divided clocks' insertion at
-SS and FF; clk_core's insertion at SS is 415.0 ps against 350 ps. The
-sign-off command ran on run main16's final database in parts: LVS, DRC,
-structure, equivalence, crossings, placement, grid, macros, routing,
-parasitics, corners, electrical, power and IR drop pass, and setup is met
-(+1.8 ps at SS). Hold at FF misses by 3.6 ps in func mode (2 endpoints)
-and 4.0 ps in shift mode (5), at the gearbox's valid_q registers; both
-items stand in `signoff/pending`. The constraint audit and the rtl and
-gate-level checks have not run on it; the rows below that name run
-main15 give the previous layout's figures, which do not hold for this
-one. Run main15's constraint audit failed
-clocks on port_skew at SS and on one clock pin at 80.15 ps at TT.
+**The design is not signed off.** Run main17 (runs/main17.rst) takes run
+main16's blocks of the present RTL (commit 926eab4) up to the hold raise
+stage and runs the slot clock trim stage and the final stage of commit
+0d8232d to a final database and GDS with no detailed routing violation.
+On that database the project's clock report meets every skew and
+crossing target and the divided clocks' insertion at SS and FF;
+clk_core's insertion at SS is 403.9 ps against 350 ps. The sign-off
+command ran on run main17's final database in parts: slack (setup +3.2
+ps at SS, hold +1.2 ps at FF), electrical, parasitics, corners, DRC, LVS,
+structure, size, equivalence, crossings, placement, grid, macros and
+routing pass. The constraint audit (clocks, sdc, constrained,
+exceptions), power and IR drop, and the rtl and gate-level checks were
+still running on it when this was written; the rows below that name run
+main16 or main15 give an earlier layout's figures.
 
 ## Targets and results
 
@@ -53,29 +50,29 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Receive throughput, x1, subports chosen by destination | at least 128 bytes per cycle | **105.107 to 108.763 (open, 106.437 at the bench's seed)** | test=workload_x1; runs/throughput.rst |
 | Grant to first subport data | at most 6 clk_half cycles | 4 | bench, test=latency |
 | clk_core setup at SS, placed, ideal clocks | within about 5% of 1.0 ns (-50 ps) | -26.0 ps at 1,078 endpoints on run main15 | main15, placed report |
-| clk_core setup at SS, routed, extracted | met | +1.8 ps on run main16's final database | main16, clock report |
+| clk_core setup at SS, routed, extracted | met | +3.2 ps on run main17's final database | main17, clock report |
 | clk_half and clk_qtr setup at SS, placed | within about 5% of 2.0 and 4.0 ns | +236.7 ps and +217.7 ps on run main15 | main15, placed report |
-| Hold, func mode, routed, extracted | met | +12.6 ps at SS, **-3.6 ps at FF (TNS -7.3 ps, open)** on run main16 | main16, clock report |
-| Cells | about 50,000 | **138,714 at synthesis on run main15, 170,259 in run main16's final netlist (open)** | main15 synthesis report; main16, scripts/slvt_share.py |
+| Hold, func mode, routed, extracted | met | +15.8 ps at SS, +1.2 ps at FF on run main17 | main17, clock report |
+| Cells | about 50,000 | **138,714 at synthesis on run main15, 170,808 in run main17's final netlist (open)** | main15 synthesis report; main17, scripts/slvt_share.py |
 | Aligner positions | 8 planned, 4 to 16 accepted | 8 (16 gives 135,013 cells against 135,183, no saving) | synthesis of trial3's RTL |
-| SLVT share | at most 25% of cells | 9.7% final on run main16 | main16, scripts/slvt_share.py |
+| SLVT share | at most 25% of cells | 9.8% final on run main17 | main17, scripts/slvt_share.py |
 | Starting utilization | 48% | 48.8% on run main15 (60.9% final) | main15, scripts/utilization.tcl |
 | Outline | about 1.5 times taller than wide | 180.9 x 271.35 um (1.500), fixed at RTL freeze | main2, floorplan check |
 | Keep-out, pin sides and layers, macro orientation, routing layers | as the plan | all met on run main8 | main8, floorplan check |
-| Global routing overflow | none | none on run main16, after five extra iterations | main16 |
+| Global routing overflow | none | none on run main16, after five extra iterations, and in run main17's route pass | main16, main17 |
 | Scan chains | sixteen, each inside one clock domain | 13 clk_core, 2 clk_half, 1 clk_qtr on run main15 | main15, scan stitch report |
 | Divider phase after reset | both divided clocks in the assumed phase | met in all four release phases on the present RTL | scripts/divider_phase.sh |
 | No unknown control output after reset | none | none in 200 cycles on the present RTL | scripts/xprop.sh |
-| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **415.0 ps clk_core (open)**, 418.6 ps clk_half, 367.3 ps clk_qtr on run main16 | main16, clock report |
-| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 281.9, 302.6 and 217.3 ps on run main16 | main16, clock report |
-| Skew within a domain, SS and FF | at most 80 ps | clk_core 77.1 ps at SS and 58.6 ps at FF, clk_half 63.4 and 60.1 ps, clk_qtr 4.9 ps on run main16 | main16, clock report |
-| Skew at crossing register pairs, SS and FF | at most 80 ps | every one of the 28,308 pairs within 72.2 ps at SS and 72.1 ps at FF on run main16 | main16, clock report |
-| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 33.5 ps at SS and 25.8 ps at FF on run main16; **the constraint audit has not run on run main16 (open)** and read 62.9 ps at SS on clk_core, 2 of 1,075 port registers, on run main15 | main16, clock report; main15, constraint audit |
-| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | setup +1.8 ps in func mode at SS; hold +12.6 ps at SS and +7.0 ps at TT, **-3.6 ps at FF in func mode (2 of 52,257 endpoints) and -4.0 ps in shift mode (5 of 77,655), open**, on run main16 | main16, sign-off timing part |
-| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.3172 ns at worst against 0.32 ns, on run main16 | main16, sign-off timing part |
-| Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main16 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
-| DRC | no class of error beyond a stock block's | none of the deck's own rules on run main16 (107 of 532 windows) | main16, sign-off drc part |
-| LVS, routing, placement, equivalence, crossings, structure, grid, macros, parasitics, corners | pass | pass on run main16 | main16, sign-off parts |
+| Insertion delay from the clk_core pin, SS | 350 ps clk_core, 420 ps divided | **403.9 ps clk_core (open)**, 418.3 ps clk_half, 367.7 ps clk_qtr on run main17 | main17, clock report |
+| Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 281.9, 302.5 and 218.2 ps on run main17 | main17, clock report |
+| Skew within a domain, SS and FF | at most 80 ps | clk_core 65.8 ps at SS and 58.6 ps at FF, clk_half 63.2 and 60.1 ps, clk_qtr 5.9 ps on run main17 | main17, clock report |
+| Skew at crossing register pairs, SS and FF | at most 80 ps | every one of the 28,308 pairs within 71.2 ps at SS and 71.4 ps at FF on run main17 | main17, clock report |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 29.9 ps at SS and 26.8 ps at FF on run main17; **the constraint audit had not ended on run main17 (open)** and read 62.9 ps at SS on clk_core, 2 of 1,075 port registers, on run main15 | main17, clock report; main15, constraint audit |
+| Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | setup +3.2 ps in func mode at SS; hold +15.8 ps at SS, +7.9 ps at TT and +1.2 ps at FF in func mode, +14.1, +7.9 and +1.2 ps in shift mode, on run main17 | main17, sign-off timing part |
+| Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.308 ns at worst against 0.32 ns, on run main17 | main17, sign-off timing part |
+| Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main17 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
+| DRC | no class of error beyond a stock block's | none of the deck's own rules on run main17 (107 of 532 windows) | main17, sign-off drc part |
+| LVS, routing, placement, equivalence, crossings, structure, grid, macros, size, parasitics, corners | pass | pass on run main17 | main17, sign-off parts |
 | Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 210.9 mW on run main16 | main16, sign-off power part |
 
 ## Open items
@@ -96,37 +93,32 @@ command fails stands in `signoff/pending`.
   command's coverage, mutant and gate-level checks cannot start, each
   needing every bench run to pass.
 - The block has 138,714 cells at synthesis on run main15, 2.8 times the
-  planned 50,000, and run main16's final netlist has 170,259; its tree
-  stage's repair passes added 21,882, most of them hold buffers. In run main3's
-  synthesis the gearbox (41,213 cells) and the rest of the reader (about
-  50,700) held most of it, against 22,000 planned.
-- clk_core insertion at SS is 415.0 ps against 350 ps on run main16
+  planned 50,000, and run main17's final netlist has 170,808; run
+  main16's tree stage's repair passes added 21,882, most of them hold
+  buffers. In run main3's synthesis the gearbox (41,213 cells) and the
+  rest of the reader (about 50,700) held most of it, against 22,000
+  planned.
+- clk_core insertion at SS is 403.9 ps against 350 ps on run main17
   (281.9 ps at FF). Its latest registers are the gearbox slot registers,
   whose clock trunks set them just under the mean arrival of the clk_half
   subport registers that capture them, so that those crossings need few
   hold buffers (without any trunk, run main15's first tree put 7,474 hold
   buffers there and global routing overflowed; runs/main15.rst, section
   3). The slot registers follow clk_half, whose tree carries the divider
-  path of about 121 ps at SS. The tree stage's clock report on the same
-  placement read 401.8 ps; routing made the slot and the other clk_core
-  registers about 13 ps later (runs/main16.rst, sections 2 and 5). The
-  targets were derived for a core of about 25,900 um2, where this one is
-  48,115 um2.
-- Hold at FF misses by 3.6 ps in func mode and 4.0 ps in shift mode in
-  the sign-off timing of run main16, at u_reader.u_gearbox.valid_q[0]
-  and valid_q[1], launched from the read streams' present_valid. The hold
-  raise stage took the flow's figure from -6.3 to -3.6 ps; the cells left
-  on those paths also lie on setup paths at SS with no slack for a raise
-  (runs/main16.rst, section 5), so the two endpoints need a hold buffer
-  and a route pass.
-- The sign-off command's clocks check (port_skew and clock pin slew) has
-  not run on run main16's final database; on run main15's it took 2 h 43
-  min alone with three jobs, and failed port_skew at SS (a slot register
-  62.9 ps from clk_core's mean, where run main16's tree holds the slot
-  gates' means within 26 ps under the subport mean) and one clock pin at
-  80.15 ps at TT (u_clocks.half_rst, which run main16's tree gives a leaf
-  of its own). Their pending rows keep run main15's figures until the
-  check runs.
+  path of about 121 ps at SS. The slot clock trim brings the latest slot
+  registers to 403.5 ps at SS on the routed block, which costs 560 hold
+  buffers on the scan hops and crossings out of the 11 gates that lose a
+  trunk buffer (runs/main17.rst, section 2); a lower ceiling would trim
+  more gates and cost more. The targets were derived for a core of about
+  25,900 um2, where this one is 48,115 um2.
+- The sign-off command's clocks check (port_skew and clock pin slew) had
+  not ended on run main17's final database when this was written; on run
+  main15's it took 2 h 43 min alone with three jobs, and failed port_skew
+  at SS (a slot register 62.9 ps from clk_core's mean; run main17's
+  latest slot register is 34.0 ps from clk_core's mean at SS in the
+  project's clock report) and one clock pin at 80.15 ps at TT
+  (u_clocks.half_rst, which run main16's tree gives a leaf of its own).
+  Their pending rows keep run main15's figures until the check ends.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
@@ -136,11 +128,11 @@ command fails stands in `signoff/pending`.
   test=workload_x1, on the synthesized and the final netlist (106.437
   bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
-  `--record` wrote: cell, core and die area, wire length and power from
-  run main16's final database; setup and hold slack and the other timing
-  figures still from run main15's, since run main16's timing part had
-  not ended when this was written. No whole run has yet compared a run's
-  figures with the file.
+  `--record` wrote: cell, core and die area, wire length, setup and hold
+  slack from run main17's final database; power from run main16's, and
+  the constraint audit's figures from run main15's, until those parts end
+  on run main17's. No whole run has yet compared a run's figures with the
+  file.
 
 ## Flow
 
@@ -208,7 +200,7 @@ hierarchy does not apply, because the block is one flat level.
 | `scripts/check_floorplan.tcl` | outline, utilization, keep-out, pin sides and layers, macro columns and orientations, routing layers, no M1 rail run over 5.4 um without a via | a bank flipped to R0; the grid with the core straps stopped at the 2 um macro halo (a 27 um VSS rail run) |
 | `scripts/slvt_share.py` | SLVT share of cells at most 25% | a netlist with half its LVT cells renamed to SLVT (52.0%) |
 | `scripts/utilization.tcl` | standard-cell plus macro area over core area | the placed netlist given in place of the synthesized one (54.1%) |
-| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item; on run main16's final database every target passes at FF, and at SS every one but clk_core's insertion (415.0 ps) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
+| `flow/clock_report.tcl` | insertion delay, skew and the table of skew at every crossing register pair, at SS and FF; each port register within 5% of its clock's period or 30 ps of the clock's mean arrival, beside the sign-off clocks check's port_skew item; on run main17's final database every target passes at FF, and at SS every one but clk_core's insertion (403.9 ps against 350 ps) | four extra buffers ahead of one clk_half leaf buffer; with `CLOCK_FAULT=1`, one intake port register clocked at the root (-320.1 ps on run main8's tree database) |
 | `scripts/scan_shift.sh` | Icarus shift of a pseudo-random pattern through all sixteen chains, every scan_out bit checked against its chain's length and inversion; passes on the final netlist of run main15 (3,502 shift cycles) and of run main8 (3,498), on the routed netlists of runs main3 and main3e (3,402 cycles) and on run main2's placed one | a chain list with one length off by one, and a netlist with one chain broken |
 
 `scripts/clock_trace.tcl` is no check: it lists the leaf buffers of the
