@@ -152,3 +152,8 @@ FF; hold +15.8, +7.9 and +1.2 ps in func mode and +14.1, +7.9 and +1.2 ps
 in shift mode. The two hold rows were taken out of signoff/pending. The
 drc part's record check gave no figure (ERROR, as on runs main15 and
 main16).
+
+The power part then passed power (210.89 mW; run main16: 210.85 mW) and
+IR drop (VDD 2.29%, 16.0 mV; VSS 2.06%, 14.4 mV). From a fresh clone of
+commit db0aadc with an empty HOME, ``.ci/run`` passed in 23 minutes,
+beside the sign-off parts.

@@ -7,7 +7,7 @@ kimzeyite_ing,exceptions,7
 kimzeyite_ing,hold_slack_ns,0.001235
 kimzeyite_ing,max_delays_ns,1
 kimzeyite_ing,period_ns,1
-kimzeyite_ing,power_mw,210.851
+kimzeyite_ing,power_mw,210.894
 kimzeyite_ing,setup_slack_ns,0.00323
 kimzeyite_ing,synth_cells,138694
 kimzeyite_ing,timed_endpoints,134883

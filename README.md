@@ -26,10 +26,10 @@ clk_core's insertion at SS is 403.9 ps against 350 ps. The sign-off
 command ran on run main17's final database in parts: slack (setup +3.2
 ps at SS, hold +1.2 ps at FF), electrical, parasitics, corners, DRC, LVS,
 structure, size, equivalence, crossings, placement, grid, macros and
-routing pass. The constraint audit (clocks, sdc, constrained,
-exceptions), power and IR drop, and the rtl and gate-level checks were
-still running on it when this was written; the rows below that name run
-main16 or main15 give an earlier layout's figures.
+routing, power (210.9 mW) and IR drop pass. The constraint audit
+(clocks, sdc, constrained, exceptions) and the rtl and gate-level checks
+were still running on it when this was written; the rows below that name
+run main16 or main15 give an earlier layout's figures.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main17 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main17 (107 of 532 windows) | main17, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros, size, parasitics, corners | pass | pass on run main17 | main17, sign-off parts |
-| Static IR drop | at most 3% of the supply | VDD 2.30%, VSS 2.07% at 210.9 mW on run main16 | main16, sign-off power part |
+| Static IR drop | at most 3% of the supply | VDD 2.29%, VSS 2.06% at 210.9 mW on run main17 | main17, sign-off power part |
 
 ## Open items
 
@@ -129,9 +129,9 @@ command fails stands in `signoff/pending`.
   bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
   `--record` wrote: cell, core and die area, wire length, setup and hold
-  slack from run main17's final database; power from run main16's, and
-  the constraint audit's figures from run main15's, until those parts end
-  on run main17's. No whole run has yet compared a run's figures with the
+  slack and power from run main17's final database, and the constraint
+  audit's figures from run main15's, until that part ends on run
+  main17's. No whole run has yet compared a run's figures with the
   file.
 
 ## Flow
@@ -238,8 +238,8 @@ build/kimzeyite_ing/results/3_1_global_place.odb`) and
 `scripts/check_floorplan.tcl`. It fails when any of them fails. A check
 that fails only on rows of `signoff/pending` reads OPEN and does not fail
 the command, as bench, coverage and mutants do on test=workload_x1.
-From a fresh clone of commit c186a29 with an empty HOME, `.ci/run` took
-18 minutes on four threads, beside run main15's tree stage.
+From a fresh clone of commit db0aadc with an empty HOME, `.ci/run` took
+23 minutes on four threads, beside sign-off parts of run main17.
 
 The make targets are listed below.
 
