@@ -157,3 +157,10 @@ The power part then passed power (210.89 mW; run main16: 210.85 mW) and
 IR drop (VDD 2.29%, 16.0 mV; VSS 2.06%, 14.4 mV). From a fresh clone of
 commit db0aadc with an empty HOME, ``.ci/run`` passed in 23 minutes,
 beside the sign-off parts.
+
+The rtl and gate-level part (three jobs) read as on run main15: 3,387 of
+24,961 registers and 136 of 2,912 macro inputs of the final netlist
+unpaired with the RTL (the rtl rows of signoff/pending), and 22 of 24
+gate-level runs passing, test=workload_x1 failing on the synthesized and
+the final netlist at 106.437 bytes per cycle from every start (4,832 and
+5,033 s).

@@ -26,9 +26,10 @@ clk_core's insertion at SS is 403.9 ps against 350 ps. The sign-off
 command ran on run main17's final database in parts: slack (setup +3.2
 ps at SS, hold +1.2 ps at FF), electrical, parasitics, corners, DRC, LVS,
 structure, size, equivalence, crossings, placement, grid, macros and
-routing, power (210.9 mW) and IR drop pass. The constraint audit
-(clocks, sdc, constrained, exceptions) and the rtl and gate-level checks
-were still running on it when this was written; the rows below that name
+routing, power (210.9 mW) and IR drop pass; the rtl and gate-level
+checks fail only on their rows of `signoff/pending`. The constraint audit
+(clocks, sdc, constrained, exceptions) was still running on it when this
+was written; the rows below that name
 run main16 or main15 give an earlier layout's figures.
 
 ## Targets and results
@@ -122,9 +123,9 @@ command fails stands in `signoff/pending`.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
-  (3,387 registers and 136 macro inputs unpaired on run main15's final
+  (3,387 registers and 136 macro inputs unpaired on run main17's final
   netlist), so the rtl rows stay in `signoff/pending`. The gate-level
-  check passes 22 of its 24 runs on run main15's netlists and fails only
+  check passes 22 of its 24 runs on run main17's netlists and fails only
   test=workload_x1, on the synthesized and the final netlist (106.437
   bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
