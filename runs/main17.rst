@@ -164,3 +164,13 @@ unpaired with the RTL (the rtl rows of signoff/pending), and 22 of 24
 gate-level runs passing, test=workload_x1 failing on the synthesized and
 the final netlist at 106.437 bytes per cycle from every start (4,832 and
 5,033 s).
+
+The constraint audit (four jobs) ended after 10,589 s: sdc (21 of 21
+items), constrained (19 of 19) and exceptions (3 of 3) pass, and clocks
+passes every item of its own (16 of 16) and fails only on the three
+pending rows that no longer fail, which were taken out of
+signoff/pending. port_skew on clk_core reads 31.1 ps at SS (the slot
+register slot_q[99] of stream 1, beat 2, lane 3, at 400.9 ps against a
+mean of 369.8 ps; run main15: 62.9 ps), 24.5 ps at TT and 26.8 ps at FF,
+and the clock pin slew at TT 56.45 ps at worst over 25,287 pins (run
+main15: 80.15 ps at u_clocks.half_rst).

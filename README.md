@@ -26,11 +26,10 @@ clk_core's insertion at SS is 403.9 ps against 350 ps. The sign-off
 command ran on run main17's final database in parts: slack (setup +3.2
 ps at SS, hold +1.2 ps at FF), electrical, parasitics, corners, DRC, LVS,
 structure, size, equivalence, crossings, placement, grid, macros and
-routing, power (210.9 mW) and IR drop pass; the rtl and gate-level
-checks fail only on their rows of `signoff/pending`. The constraint audit
-(clocks, sdc, constrained, exceptions) was still running on it when this
-was written; the rows below that name
-run main16 or main15 give an earlier layout's figures.
+routing, power (210.9 mW), IR drop and the constraint audit (clocks,
+with port_skew and clock pin slew, sdc, constrained, exceptions) pass;
+the rtl and gate-level checks fail only on their rows of
+`signoff/pending`. What stays open is listed below.
 
 ## Targets and results
 
@@ -68,10 +67,10 @@ at seeds 1 to 4 (runs/throughput.rst, `scripts/throughput.py`).
 | Insertion delay from the clk_core pin, FF | 350 ps clk_core, 420 ps divided | 281.9, 302.5 and 218.2 ps on run main17 | main17, clock report |
 | Skew within a domain, SS and FF | at most 80 ps | clk_core 65.8 ps at SS and 58.6 ps at FF, clk_half 63.2 and 60.1 ps, clk_qtr 5.9 ps on run main17 | main17, clock report |
 | Skew at crossing register pairs, SS and FF | at most 80 ps | every one of the 28,308 pairs within 71.2 ps at SS and 71.4 ps at FF on run main17 | main17, clock report |
-| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 29.9 ps at SS and 26.8 ps at FF on run main17; **the constraint audit had not ended on run main17 (open)** and read 62.9 ps at SS on clk_core, 2 of 1,075 port registers, on run main15 | main17, clock report; main15, constraint audit |
+| Port registers near their clock's mean arrival | within 5% of the period or 30 ps | the project's clock report reads clk_core's port registers within 29.9 ps at SS and 26.8 ps at FF on run main17; the sign-off clocks check passes port_skew, clk_core within 31.1 ps at SS (a gearbox slot register), 24.5 ps at TT and 26.8 ps at FF, on run main17 | main17, clock report and constraint audit |
 | Setup and hold in the sign-off run, extracted | met in both modes at SS and FF | setup +3.2 ps in func mode at SS; hold +15.8 ps at SS, +7.9 ps at TT and +1.2 ps at FF in func mode, +14.1, +7.9 and +1.2 ps in shift mode, on run main17 | main17, sign-off timing part |
 | Slew and capacitance | Liberty's and the SDC's limits | met in both modes at every corner, slew 0.308 ns at worst against 0.32 ns, on run main17 | main17, sign-off timing part |
-| Clock pin slew at TT | 60 ps (clocks check) | **not yet measured on run main17 (open)**; 1 of 25,287 register clock pins at 80.15 ps, on one clk_half leaf twin net of 15 loads, on run main15 | main15, constraint audit |
+| Clock pin slew at TT | 60 ps (clocks check) | 56.45 ps at worst over 25,287 register clock pins on run main17 | main17, constraint audit |
 | DRC | no class of error beyond a stock block's | none of the deck's own rules on run main17 (107 of 532 windows) | main17, sign-off drc part |
 | LVS, routing, placement, equivalence, crossings, structure, grid, macros, size, parasitics, corners | pass | pass on run main17 | main17, sign-off parts |
 | Static IR drop | at most 3% of the supply | VDD 2.29%, VSS 2.06% at 210.9 mW on run main17 | main17, sign-off power part |
@@ -112,14 +111,6 @@ command fails stands in `signoff/pending`.
   trunk buffer (runs/main17.rst, section 2); a lower ceiling would trim
   more gates and cost more. The targets were derived for a core of about
   25,900 um2, where this one is 48,115 um2.
-- The sign-off command's clocks check (port_skew and clock pin slew) had
-  not ended on run main17's final database when this was written; on run
-  main15's it took 2 h 43 min alone with three jobs, and failed port_skew
-  at SS (a slot register 62.9 ps from clk_core's mean; run main17's
-  latest slot register is 34.0 ps from clk_core's mean at SS in the
-  project's clock report) and one clock pin at 80.15 ps at TT
-  (u_clocks.half_rst, which run main16's tree gives a leaf of its own).
-  Their pending rows keep run main15's figures until the check ends.
 - The rtl check pairs every register and macro input of the synthesized
   netlist with the RTL only with `make synth SYNTH_KEEP=1`; the platform's
   synthesis, the default, maps the memory words late under other names
@@ -130,9 +121,8 @@ command fails stands in `signoff/pending`.
   bytes per cycle).
 - runs/signoff.csv holds the figures that the sign-off parts with
   `--record` wrote: cell, core and die area, wire length, setup and hold
-  slack and power from run main17's final database, and the constraint
-  audit's figures from run main15's, until that part ends on run
-  main17's. No whole run has yet compared a run's figures with the
+  slack, power and the constraint audit's figures from run main17's
+  final database. No whole run has yet compared a run's figures with the
   file.
 
 ## Flow
